@@ -10,6 +10,7 @@ SHELL := /bin/bash
 include flow/lib/stages.mk
 include checks.mk
 include flow/ledger_bvh/views.mk
+include flow/lib/checks.mk
 
 .PHONY: check-floorplan test-check-floorplan test-flow-checks
 
@@ -59,3 +60,42 @@ test-flow-checks: build/ledger_tile/3_place.odb
 	    grep -E "$$*" build/ledger_tile/reports/checks_case.txt | head -n 1 || exit 1; \
 	done
 	@echo "flow checks reject every broken input"
+
+# ----------------------------------------------------------------------------
+# Hand-off views and sign-off
+# ----------------------------------------------------------------------------
+
+# make handoff builds both levels to their views: the tile first, then the
+# top on the tile's final views. make signoff then judges both levels with
+# the sign-off command and runs the project's own checks on the finished
+# databases. Every step runs even when an earlier one fails, and the target
+# fails at the end if any did.
+SIGNOFF_THREADS ?= 8
+HANDOFF         := build/handoff
+FINAL_CHECKS    := CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final
+
+.PHONY: handoff signoff
+
+handoff:
+	$(MAKE) tile-views FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) top-tile-views TILE_STAGE=6_final
+	$(MAKE) top-views FLOW_THREADS=$(SIGNOFF_THREADS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp -r build/ledger_tile/views $(HANDOFF)/ledger_tile
+	cp -r build/ledger_bvh/views $(HANDOFF)/ledger_bvh
+	@ls -l $(HANDOFF)/ledger_tile $(HANDOFF)/ledger_bvh
+
+signoff: handoff
+	@failed=""; \
+	step() { echo "== $$*"; "$$@" || failed="$$failed [$$*]"; }; \
+	step signoff run signoff/ledger_tile.toml -j $(SIGNOFF_THREADS); \
+	step signoff run signoff/ledger_bvh.toml -j $(SIGNOFF_THREADS); \
+	step $(MAKE) check-floorplan BLOCK=ledger_tile; \
+	step $(MAKE) check-floorplan BLOCK=ledger_bvh; \
+	step $(MAKE) tile-scan-shift $(FINAL_CHECKS); \
+	step $(MAKE) top-scan-shift $(FINAL_CHECKS); \
+	step $(MAKE) flat-timing $(FINAL_CHECKS); \
+	step $(MAKE) four-state; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step ran and passed"

@@ -50,8 +50,8 @@ in the last column. Bench runs are named as ``bench:RUN`` (top bench ``ledger_bv
      - The round-trip figure included the loop cycle.
      - medium
      - ``fetch_round_trip_cycles`` is the latency difference over the depth difference, less one.
-     - bench:latency. The check that one more register on the return path moves the figure by exactly one has
-       not been run.
+     - bench:latency. With one more register on every bank output the figure moved from 4 to 5 (run record
+       2026-12-22_return_path in runs/).
    * - R6
      - A fabric reset alone leaves the parser mid-packet, so the next packet merges into the cut one.
      - high

@@ -17,12 +17,14 @@ import odb
 
 TARGETS = {
     "tile": {"top_layer": "M6", "chains": 8, "chain_flops": 600,
-             "utilization": 58.0, "tolerance": 1.0},
+             "utilization": 58.0, "tolerance": 1.0, "slvt_pct": 32.0},
     "top": {"top_layer": "M7", "supply_layer": "M9", "chains": 12, "chain_flops": 600,
-            "utilization": None, "tolerance": None, "tiles": 12, "tile_chains": 8},
+            "utilization": None, "tolerance": None, "tiles": 12, "tile_chains": 8,
+            "slvt_pct": 32.0, "channel_um": 10.0},
 }
 FABRIC_PORTS = ("s_axis_", "m_axis_", "clk_", "rst_", "test_mode", "scan_en", "scan_in[", "scan_out[")
 ORIENTATIONS = {"R0", "MX", "MY", "R180"}
+PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 failures = []
@@ -276,6 +278,51 @@ turned = [f"{inst.getName()} {inst.getOrient()}" for inst in macros
           if inst.getOrient() not in ORIENTATIONS]
 result("macros", not turned,
        f"{len(macros)} macros" + (f", turned: {', '.join(turned)}" if turned else ", all R0/MX/MY/R180"))
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+# Logic cells are counted as in the stage metrics: macros, taps, fill and
+# end caps are left out.
+logic_cells = 0
+slvt_cells = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or master.getType() in PHYSICAL_TYPES or master.getName().startswith(("FILLER", "DECAP")):
+        continue
+    logic_cells += 1
+    slvt_cells += master.getName().endswith("_ASAP7_75t_SL")
+slvt_share = 100.0 * slvt_cells / logic_cells if logic_cells else float("nan")
+result("slvt", logic_cells > 0 and slvt_share <= target["slvt_pct"],
+       f"{slvt_cells} of {logic_cells} logic cells SLVT ({slvt_share:.1f}%), limit {target['slvt_pct']:.0f}%")
+
+# ----------------------------------------------------------------------------
+# Tile channels
+# ----------------------------------------------------------------------------
+
+# Tiles in one row share their y position. The channel is the gap between
+# the outlines of neighbours in a row.
+if "channel_um" in target:
+    rows = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() == "ledger_tile":
+            box = inst.getBBox()
+            rows.setdefault(box.yMin(), []).append(box)
+    channels = []
+    for y, boxes in sorted(rows.items()):
+        boxes.sort(key=lambda box: box.xMin())
+        channels += [(right.xMin() - left.xMax()) / dbu for left, right in zip(boxes, boxes[1:])]
+    expected = target["tiles"] - len(rows)
+    passed = (len(channels) == expected and len(channels) > 0
+              and all(0 < width <= target["channel_um"] for width in channels))
+    result("channels", passed,
+           f"{len(channels)} channels in {len(rows)} tile rows"
+           + (f", {min(channels):.3f} to {max(channels):.3f} um" if channels else "")
+           + f", limit {target['channel_um']:.0f} um"
+           + (f", over the limit or overlapping: "
+              + ", ".join(f"{width:.3f}" for width in channels if not 0 < width <= target["channel_um"])
+              if any(not 0 < width <= target["channel_um"] for width in channels) else ""))
 
 # ----------------------------------------------------------------------------
 # Routing layers

@@ -57,6 +57,9 @@ signoff_step function_tile verdict signoff/ledger_tile.toml \
 step flow_tile make tile-place FLOW_THREADS=6
 step floorplan_tile make check-floorplan BLOCK=ledger_tile
 step floorplan_rejects make test-check-floorplan
+step slvt_rejects make test-check-floorplan-slvt
+step scan_shift_tile make tile-scan-shift CHECK_TILE_STAGE=3_place
+step scan_shift_rejects make test-scan-shift
 step flow_checks_reject make test-flow-checks
 signoff_step early_tile verdict signoff/ledger_tile.toml \
     --early build/ledger_tile/3_place.odb --out build/ci/early_tile -j 4
@@ -67,6 +70,7 @@ signoff_step early_tile verdict signoff/ledger_tile.toml \
 
 step tile_views make top-tile-views TILE_STAGE=3_place FLOW_THREADS=4
 step synth_top make top-synth FLOW_THREADS=6
+step flat_timing_rejects make test-flat-timing CHECK_TOP_NETLIST=build/ledger_bvh/1_synth.v CHECK_TILE_STAGE=3_place
 signoff_step early_top verdict signoff/ledger_bvh.toml \
     --early build/ledger_bvh/1_synth.v --out build/ci/early_top -j 4
 

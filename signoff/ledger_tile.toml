@@ -5,6 +5,20 @@ include = "signoff/ledger_tile.limits.toml"
 design = "designs/ledger_tile.json"
 
 # ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+
+# -D tile_odb=... judges another database of the tile, such as a trial.
+[vars]
+tile_odb = "build/ledger_tile/6_final.odb"
+tile_gds = "build/ledger_tile/views/ledger_tile.gds"
+
+[files]
+synth = "build/ledger_tile/1_synth.v"
+odb   = "$tile_odb"
+gds   = "$tile_gds"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -47,3 +61,23 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The RTL declares the scan ports and ties scan_out low. The flip-flops are
+# swapped for scan flip-flops at the floorplan and stitched after global
+# placement, so the netlists are compared with the chains off.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added in the floorplan and placement stages"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"

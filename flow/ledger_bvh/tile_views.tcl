@@ -22,58 +22,13 @@ read_db $tile_odb
 # Abstract
 # ----------------------------------------------------------------------------
 
-# Before routing the tile's own abstract shows almost no metal, so its
-# obstructions are replaced by whole-tile ones on M1 to M6. M6 stops at the
-# tile's corridor blockage, and M5 stops short of the pins on the south edge
-# so that the top reaches them from below.
+# The tile's own abstract script replaces the obstructions by whole-tile
+# ones, so the abstract is the same at every stage of the tile.
 if {$view eq "lef"} {
     set chip [ord::get_db_block]
     set dbu  [$chip getDbUnitsPerMicron]
-    set die  [$chip getDieArea]
-    set width  [expr {[$die dx] / double($dbu)}]
-    set height [expr {[$die dy] / double($dbu)}]
-
-    set corridor_y $height
-    foreach blockage [$chip getObstructions] {
-        set box [$blockage getBBox]
-        if {[[$box getTechLayer] getName] eq "M6"} {
-            set corridor_y [expr {min($corridor_y, [$box yMin] / double($dbu))}]
-        }
-    }
-    if {$corridor_y >= $height} {
-        error "tile_views: no M6 corridor blockage in $tile_odb"
-    }
-
-    set pin_depth 0.0
-    foreach term [$chip getBTerms] {
-        if {[$term getSigType] in {POWER GROUND}} continue
-        foreach pin [$term getBPins] {
-            foreach box [$pin getBoxes] {
-                set pin_depth [expr {max($pin_depth, [$box yMax] / double($dbu))}]
-            }
-        }
-    }
-
-    set obstruction "  OBS\n"
-    foreach layer {M1 M2 M3 M4} {
-        append obstruction [format "    LAYER %s ;\n      RECT 0 0 %.3f %.3f ;\n" $layer $width $height]
-    }
-    append obstruction [format "    LAYER M5 ;\n      RECT 0 %.3f %.3f %.3f ;\n" [expr {$pin_depth + 0.1}] $width $height]
-    append obstruction [format "    LAYER M6 ;\n      RECT 0 0 %.3f %.3f ;\n" $width $corridor_y]
-    append obstruction "  END\n"
-
-    set abstract $views/ledger_tile.lef
-    write_abstract_lef $abstract
-    set channel [open $abstract r]
-    set text [read $channel]
-    close $channel
-    if {![regsub {  OBS\n.*?\n  END\n} $text $obstruction text]} {
-        error "tile_views: no OBS section in the written abstract"
-    }
-    set channel [open $abstract w]
-    puts -nonewline $channel $text
-    close $channel
-    puts [format "tile_views: %.3f x %.3f um, M6 free above %.3f um, pins %.3f um deep" $width $height $corridor_y $pin_depth]
+    set design_top ledger_tile
+    source flow/ledger_tile/abstract.tcl
     exit
 }
 

@@ -16,8 +16,17 @@ TILE_VIEWS := build/ledger_bvh/tile
 .PHONY: top-tile-views
 top-tile-views: $(TILE_VIEWS)/ledger_tile.lef
 
+# From the finished tile, the top takes the tile's own hand-off views with
+# their GDS. From an earlier stage they are written here, without a GDS.
+ifeq ($(TILE_STAGE),6_final)
+$(TILE_VIEWS)/ledger_tile.lef: build/ledger_tile/views/ledger_tile.gds
+	mkdir -p $(TILE_VIEWS)
+	cp build/ledger_tile/views/ledger_tile_ss.lib build/ledger_tile/views/ledger_tile_tt.lib \
+	    build/ledger_tile/views/ledger_tile_ff.lib build/ledger_tile/views/ledger_tile.gds $(TILE_VIEWS)/
+	cp build/ledger_tile/views/ledger_tile.lef $(TILE_VIEWS)/
+else
 # The abstract is written last, so that it exists only with both models.
-$(TILE_VIEWS)/ledger_tile.lef: $(TILE_ODB) flow/ledger_bvh/tile_views.tcl flow/ledger_tile/setup.tcl \
+$(TILE_VIEWS)/ledger_tile.lef: $(TILE_ODB) flow/ledger_bvh/tile_views.tcl flow/ledger_tile/setup.tcl flow/ledger_tile/abstract.tcl \
                                constraints/ledger_tile_func.sdc
 	mkdir -p build/ledger_bvh/logs
 	for view in ss tt ff lef; do \
@@ -25,6 +34,7 @@ $(TILE_VIEWS)/ledger_tile.lef: $(TILE_ODB) flow/ledger_bvh/tile_views.tcl flow/l
 	        -log build/ledger_bvh/logs/tile_views_$$view.log flow/ledger_bvh/tile_views.tcl > /dev/null \
 	        || { tail -n 20 build/ledger_bvh/logs/tile_views_$$view.log; exit 1; }; \
 	done
+endif
 
 # Every stage of the top reads the views, and its stamp hashes them once
 # they exist.
@@ -46,3 +56,16 @@ test-check-floorplan-top: build/ledger_bvh/3_place.odb
 	    echo "check_floorplan accepted a top with a fabric port on the east edge"; exit 1; fi
 	grep "^FAIL pin_side" build/ledger_bvh/reports/check_floorplan_bad.txt
 	@echo "check_floorplan rejects a top with a fabric port on the east edge"
+
+# ----------------------------------------------------------------------------
+# Clock tree report
+# ----------------------------------------------------------------------------
+
+# Latency and skew by sink group, with the tile registers placed at the tile
+# pin plus the tile model's clock tree path.
+.PHONY: top-clock-report
+top-clock-report: build/ledger_bvh/4_cts.odb
+	BLOCK=ledger_bvh openroad -no_init -exit -threads $(FLOW_THREADS) \
+	    -log build/ledger_bvh/logs/clock_report.log flow/ledger_bvh/clock_report.tcl > /dev/null \
+	    || (tail -n 20 build/ledger_bvh/logs/clock_report.log; exit 1)
+	@tail -n 16 build/ledger_bvh/reports/clock_tree.rpt

@@ -87,10 +87,23 @@ set place_repair_tns_pct    20
 # Global-route capacity held back per layer. M2 keeps room for pin access.
 # Over the corridor third M4 is the only upper horizontal layer, and the
 # contexts' outputs overflowed there at a flat 0.25.
-set route_layer_adjustments {M2 0.35 M3 0.20 M4 0.10 M5 0.10 M6 0.10}
-# Repair at global route is off. After it, the second global route of the
-# tile ended with 158 overflows (GRT-0116).
-set route_repair_timing     0
-set route_hold_margin_ps    10
+set grt_layer_adjustments {M2 0.35 M3 0.20 M4 0.10 M5 0.10 M6 0.10}
+# The tree is estimated with M5's RC, and clock nets are routed on M4 to M6.
+set grt_clock_layers        {M4 M6}
+set grt_repair_timing       1
+set grt_hold_margin_ps      10
+set grt_repair_tns_pct      100
 set route_end_iteration     64
-set route_fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each Vt's implant needs fillers of its own (DPL-0050 otherwise).
+set route_fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                             FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# ECO on the routed tile
+# ----------------------------------------------------------------------------
+
+# The top times the tile's hold with 4 to 6 ps less than the tile alone
+# shows, so the ECO repairs hold up to a margin.
+set eco_hold_target_ps      6
+set eco_hold_margin_ps      10
+set eco_setup_margin_ps     5

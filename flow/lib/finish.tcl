@@ -5,7 +5,7 @@
 source flow/lib/common.tcl
 
 set ::clock_tree_built 1
-load_stage $build/5_route.odb
+load_stage $build/5_2_eco.odb
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -1,17 +1,17 @@
 # ----------------------------------------------------------------------------
 # stages.mk: stage rules of the flow library
 # ----------------------------------------------------------------------------
-# make BLOCK=<block> synth | floorplan | place | cts | route | finish | views
+# make BLOCK=<block> synth | floorplan | place | cts | grt | route | eco | finish
+#                  | views
 #                  | snapshot
 #
 # A block is a folder flow/<block>/ holding:
 #   setup.tcl      settings, plain Tcl variables grouped by stage
 #   floorplan.tcl  die, rows, tracks, pins, macros, blockages, taps, grid
 #   clock.tcl      clock tree settings, sourced ahead of the tree build
-#   eco.tcl        only once an ECO exists
 #
 # A setup variable whose name starts with a stage (synth_, floorplan_, place_,
-# cts_, route_, finish_) belongs to that stage. Any other variable belongs to
+# cts_, grt_, route_, finish_, views_) belongs to that stage. Any other variable belongs to
 # every stage. A file named in a variable is hashed with it.
 #
 # Every stage writes build/<block>/:
@@ -46,18 +46,23 @@ inputs.place     := flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan.tcl \
                     $(BUILD)/2_floorplan.odb
 inputs.cts       := flow/lib/common.tcl flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl \
                     $(BUILD)/3_place.odb
-inputs.route     := flow/lib/common.tcl flow/lib/route.tcl $(BUILD)/4_cts.odb
-inputs.finish    := flow/lib/common.tcl flow/lib/finish.tcl $(BUILD)/5_route.odb
-inputs.views     := flow/lib/views.tcl flow/lib/stream.py $(BUILD)/6_final.odb
+inputs.grt       := flow/lib/common.tcl flow/lib/grt.tcl $(BUILD)/4_cts.odb
+inputs.route     := flow/lib/common.tcl flow/lib/route.tcl $(BUILD)/5_1_grt.odb
+inputs.eco       := flow/lib/common.tcl flow/lib/eco.tcl $(BUILD)/5_route.odb
+inputs.finish    := flow/lib/common.tcl flow/lib/finish.tcl $(BUILD)/5_2_eco.odb
+inputs.views     := flow/lib/views.tcl flow/lib/stream.py $(wildcard $(BLOCK_DIR)/abstract.tcl) \
+                    $(BUILD)/6_final.odb
 
-.PHONY: synth floorplan place cts route finish views FORCE
+.PHONY: synth floorplan place cts grt route eco finish views FORCE
 FORCE:
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place:     $(BUILD)/3_place.odb
 cts:       $(BUILD)/4_cts.odb
+grt:       $(BUILD)/5_1_grt.odb
 route:     $(BUILD)/5_route.odb
+eco:       $(BUILD)/5_2_eco.odb
 finish:    $(BUILD)/6_final.odb
 
 $(BUILD)/logs $(BUILD)/reports:
@@ -85,9 +90,17 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
 	$(OPENROAD) -log $(BUILD)/logs/cts.log flow/lib/cts.tcl > /dev/null \
 	    || (tail -n 20 $(BUILD)/logs/cts.log; exit 1)
 
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.stamp
+	$(OPENROAD) -log $(BUILD)/logs/grt.log flow/lib/grt.tcl > /dev/null \
+	    || (tail -n 20 $(BUILD)/logs/grt.log; exit 1)
+
 $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 	$(OPENROAD) -log $(BUILD)/logs/route.log flow/lib/route.tcl > /dev/null \
 	    || (tail -n 20 $(BUILD)/logs/route.log; exit 1)
+
+$(BUILD)/5_2_eco.odb: $(BUILD)/eco.stamp
+	$(OPENROAD) -log $(BUILD)/logs/eco.log flow/lib/eco.tcl > /dev/null \
+	    || (tail -n 20 $(BUILD)/logs/eco.log; exit 1)
 
 $(BUILD)/6_final.odb: $(BUILD)/finish.stamp
 	$(OPENROAD) -log $(BUILD)/logs/finish.log flow/lib/finish.tcl > /dev/null \
@@ -98,8 +111,10 @@ $(BUILD)/6_final.odb: $(BUILD)/finish.stamp
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v
 $(BUILD)/place.stamp:     $(BUILD)/2_floorplan.odb
 $(BUILD)/cts.stamp:       $(BUILD)/3_place.odb
-$(BUILD)/route.stamp:     $(BUILD)/4_cts.odb
-$(BUILD)/finish.stamp:    $(BUILD)/5_route.odb
+$(BUILD)/grt.stamp:       $(BUILD)/4_cts.odb
+$(BUILD)/route.stamp:     $(BUILD)/5_1_grt.odb
+$(BUILD)/eco.stamp:       $(BUILD)/5_route.odb
+$(BUILD)/finish.stamp:    $(BUILD)/5_2_eco.odb
 $(BUILD)/views.stamp:     $(BUILD)/6_final.odb
 
 # ----------------------------------------------------------------------------
@@ -115,7 +130,7 @@ views: $(VIEWS)/$(BLOCK).gds
 
 $(VIEWS)/$(BLOCK).gds: $(BUILD)/views.stamp
 	mkdir -p $(VIEWS)
-	for view in lef ss ff; do \
+	for view in lef ss tt ff; do \
 	    VIEW=$$view $(OPENROAD) -log $(BUILD)/logs/views_$$view.log flow/lib/views.tcl > /dev/null \
 	        || { tail -n 20 $(BUILD)/logs/views_$$view.log; exit 1; }; \
 	done

@@ -17,7 +17,7 @@ proc file_hash {path} {
 # Settings of this stage
 # ----------------------------------------------------------------------------
 
-set stages {synth floorplan place cts route finish}
+set stages {synth floorplan place cts grt route eco finish views}
 set settings [interp create]
 $settings eval [list source flow/$block/setup.tcl]
 
@@ -25,7 +25,8 @@ set lines {}
 foreach name [lsort [$settings eval {info vars}]] {
     if {[string match tcl_* $name] || $name in {env auto_path argc argv argv0}} continue
     set prefix [lindex [split $name _] 0]
-    if {$prefix in $stages && $prefix ne $stage} continue
+    # The ECO routes with the route stage's settings.
+    if {$prefix in $stages && $prefix ne $stage && !($stage eq "eco" && $prefix eq "route")} continue
     if {[$settings eval [list array exists $name]]} continue
     set value [$settings eval [list set $name]]
     lappend lines "set $name $value"

@@ -34,9 +34,14 @@ merged = pya.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(top).copy_tree(top_cell)
 
+# Cells named in abstract have no layout anywhere and stay empty.
+abstract_cells = set(globals().get("abstract", "").split())
+
 errors = 0
 for cell in merged.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and cell.name in abstract_cells:
+        print(f"stream: cell {cell.name} left empty, no layout given")
+    elif cell.is_empty():
         print(f"stream: cell {cell.name} has no layout")
         errors += 1
     if cell.name != top and cell.parent_cells() == 0:

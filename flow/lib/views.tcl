@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # views.tcl: hand-off views of a finished block
 # ----------------------------------------------------------------------------
-# VIEW=gds, lef, ss or ff. Each timing model is written in a session that has
+# VIEW=gds, lef, ss, tt or ff. Each timing model is written in a session that has
 # only its own corner loaded, because with both loaded the fast model takes
 # the slow clock-to-output.
 
@@ -28,9 +28,24 @@ if {$view eq "gds"} {
     }
     if {[info exists lib_macro_lefs]} { lappend lefs {*}$lib_macro_lefs }
     if {[info exists lib_macro_gds]} { lappend layouts {*}$lib_macro_gds }
+
+    # Macros without a layout (views_gds_abstract) stay empty cells in the
+    # GDS. A macro layout named in views_gds_macros is merged once it exists.
+    set abstract {}
+    if {[info exists views_gds_abstract]} { set abstract $views_gds_abstract }
+    if {[info exists views_gds_macros]} {
+        foreach path $views_gds_macros {
+            if {[file exists $path]} {
+                lappend layouts $path
+                continue
+            }
+            puts "views: no layout at $path, [file rootname [file tail $path]] stays an empty cell"
+            lappend abstract [file rootname [file tail $path]]
+        }
+    }
     exec klayout -b -rd tech=$platform/KLayout/asap7.lyt -rd lefs=$lefs -rd gds=$layouts \
         -rd design=$build/6_final.def -rd top=$design_top -rd out=$views/$design_top.gds \
-        -r flow/lib/stream.py >@ stdout 2>@ stderr
+        -rd abstract=$abstract -r flow/lib/stream.py >@ stdout 2>@ stderr
     exit
 }
 
@@ -46,6 +61,12 @@ set dbu  [$chip getDbUnitsPerMicron]
 # written, so the top sees that layer open over the corridor. The abstract
 # is then read back to prove it.
 if {$view eq "lef"} {
+    # A block with its own abstract rules writes it in flow/<block>/abstract.tcl.
+    if {[file exists flow/$block/abstract.tcl]} {
+        source flow/$block/abstract.tcl
+        exit
+    }
+
     set corridor_y {}
     if {[info exists floorplan_corridor]} {
         set corridor_layer [lindex $floorplan_corridor 0]
@@ -99,7 +120,11 @@ foreach vt $vt_list {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}VT_${tag}_nldm_${stamp}
     }
 }
-if {[info exists lib_macro_libs] && [dict exists $lib_macro_libs $view]} {
+# views_macro_libs gives macro models for corners that the flow itself
+# does not load.
+if {[info exists views_macro_libs] && [dict exists $views_macro_libs $view]} {
+    foreach path [dict get $views_macro_libs $view] { read_liberty $path }
+} elseif {[info exists lib_macro_libs] && [dict exists $lib_macro_libs $view]} {
     foreach path [dict get $lib_macro_libs $view] { read_liberty $path }
 }
 read_spef $build/6_final.spef

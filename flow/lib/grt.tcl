@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# grt.tcl: global route and repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+source flow/lib/common.tcl
+
+# Port budgets are read against the built tree from here on.
+set ::clock_tree_built 1
+load_stage $build/4_cts.odb
+set_propagated_clock [all_clocks]
+
+# Clock nets may be kept to upper layers (grt_clock_layers), as the tree's
+# wire estimate assumes.
+if {[info exists grt_clock_layers]} {
+    set_routing_layers -signal [join $routing_layers -] -clock [join $grt_clock_layers -]
+}
+
+foreach {layer adjustment} $grt_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $build/reports/grt_congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage global_route
+report_long_paths global_route 200
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics (grt_repair_timing)
+# ----------------------------------------------------------------------------
+
+# Only the nets that the repair touches are routed again. The cells that
+# the repair adds are legalized among the placed ones.
+if {[info exists grt_repair_timing] && $grt_repair_timing} {
+    set chip [ord::get_db_block]
+    set cells_before [llength [$chip getInsts]]
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -hold -hold_margin $grt_hold_margin_ps \
+        -repair_tns $grt_repair_tns_pct -max_buffer_percent 20
+    regroup_fences
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
+    puts "grt: [expr {[llength [$chip getInsts]] - $cells_before}] cells added by repair"
+    estimate_parasitics -global_routing
+    report_stage global_route_repair
+    report_long_paths global_route_repair 200
+}
+
+global_connect
+check_supplies
+write_db $build/5_1_grt.odb
