@@ -395,10 +395,15 @@ inside a tile are then clocked with the top's own.
 The nine SRAM clock pins are taken off the clock before the tree is built,
 because the builder would put them on the tiles' tree, where they are
 clocked well apart from the registers that drive their inputs. After the
-tree is built each SRAM clock pin is joined to the leaf net of the nearest
-register on the core clock, so that the SRAM inputs see the registers' own
-skew and need only their hold time of about 50 ps in buffers. The tree is
-estimated with the RC of M5, where it is routed.
+tree is built each SRAM gets a leaf buffer of its own, of the same type as
+the leaf buffer of the nearest core register, placed 2 um outside the macro
+edge next to the clock pin and fed from the net that feeds that leaf buffer.
+The SRAM is then clocked at the leaf level of the register tree, and its
+inputs need only the macro's hold time of about 50 ps in buffers. An SRAM
+pin hung directly on a register leaf net loaded that net through a long
+wire to 360 ps of slew and clocked the SRAM 160 ps after its input
+registers. The tree is estimated with the RC of M5, and the global router
+keeps clock nets on M4 to M7.
 
 12. Placement and Clock Tree Results
 ====================================
@@ -406,77 +411,145 @@ estimated with the RC of M5, where it is routed.
 The flow runs through make, with the tile views written ahead of the
 floorplan::
 
-    make top-tile-views top-synth top-floorplan top-place
+    make top-tile-views top-synth top-floorplan top-place top-cts
 
 The place stage ends with global routing and repair on the routed
 parasitics (``flow/ledger_bvh/global_route_repair.tcl``), because the trunk
 is buffered against estimated wires during placement and the routed wires
 are longer. Hold is repaired there at FF on placement parasitics. The
 figures below come from the run records ``top_make_place`` and
-``top_cts``. The tile is represented by its views after its clock tree and
-the SRAMs by their typical view, so every figure is an estimate.
+``2026-12-22_top_route``. The tile is represented by its views after its
+clock tree and the SRAMs by their typical view, so every figure is an
+estimate.
 
 .. table:: Placed top
 
    ==============================================  ==================
    Figure                                          Value
    ==============================================  ==================
-   Logic cells after synthesis                     27,032
-   Logic cells after setup repair                  39,140
-   Hold buffers at FF                              1,702
-   Logic cells after placement                     40,842
-   WNS / TNS at SS after placement                 -9.9 / -9.9 ps
-   WNS / TNS at SS after global routing            -126.6 / -2,063.3 ps
-   WNS / TNS at SS after repair on those wires     -8.6 / -8.6 ps
+   Logic cells after placement and slew repair     38,518
+   Logic cells after setup repair on routed wires  39,252
+   Hold buffers at FF                              1,742
+   Logic cells after placement                     40,994
+   WNS / TNS at SS after placement                 +0.1 / 0 ps
+   WNS / TNS at SS after global routing            -209.8 / -4,050.9 ps
+   WNS / TNS at SS after repair on those wires     +2.2 / 0 ps
+   Worst hold at FF after hold repair              +9.6 ps
    Global-route overflow                           0
    ==============================================  ==================
 
-Global routing used 27% of M2, 22% of M4 and 11% of M6, with no overflow.
-Before repair the worst paths were the response trunk from bank 3 to the
-far tiles and the tile reset, which repair closed except for the reset
-(section 13).
+Global routing in the place stage used 27% of M2, 12% of M3 and 22% of M4,
+with no overflow.
 
-The clock tree was built in a scratch session on a placement of the same
-floorplan without the repair on global-route wires (run record
-``top_cts``, tree 2). Its figures at SS (setup) and FF (hold) are listed
-below.
+The cts stage builds the tree of section 11 and repairs setup at SS and
+hold at FF with a margin of 10 ps, on placement parasitics. Its figures are
+listed below.
 
 .. table:: Clock tree of the top
 
    ==============================================  ==========================
    Figure                                          Value
    ==============================================  ==========================
-   Register tree, clk_core                         4,486 sinks, 7 to 8 levels
-   Tile tree, clk_core                             12 sinks, 4 levels
-   Register tree, clk_fabric                       642 sinks, 2 to 3 levels
+   Register tree, clk_core                         4,446 sinks
+   Tile tree, clk_core                             12 sinks
+   Register tree, clk_fabric                       633 sinks
    Delay buffers added at the register root        1
-   Mean late arrival, core registers               732.6 ps
-   Mean late arrival, tile pins plus insertion     739.5 ps
-   clk_core latency and skew (all sinks)           373.1 to 815.1 ps, 442.0 ps
-   clk_fabric latency and skew                     112.3 to 228.2 ps, 115.9 ps
-   WNS / TNS / hold before repair                  -143.0 / -642.7 / -117.3 ps
-   WNS / TNS / hold after repair                   -54.7 / -137.8 / 10.0 ps
-   Hold buffers                                    3,647
-   Logic cells after repair                        42,373
+   Mean late arrival, core registers               730.7 ps
+   Mean late arrival, tile pins plus insertion     740.3 ps
+   WNS / TNS / hold before repair                  -41.9 / -177.3 / -99.6 ps
+   WNS / TNS / hold after repair                   +4.1 / 0 / +9.8 ps
+   Hold buffers                                    4,034
+   Logic cells after repair                        45,504
    ==============================================  ==========================
 
-After repair only the tile reset fails, at the four farthest tiles. The
-response trunk from bank 3 to tiles 0 and 6 keeps 2.7 ps.
+After repair the worst setup path runs from the ingress FIFO's core-side
+reset flag to the reset input of tile 11 (+4.1 ps), followed by the
+dispatcher's product (+10.3 ps) and the response trunk from bank 1 to
+tile 0 (+13.3 ps).
 
-13. Open Items
+13. Routing
+===========
+
+The top routes signals on M2 to M7 and clock nets on M4 to M7. The global
+router holds back capacity for pin access, as listed below, and keeps out
+of the M6 corridor blockages of section 7.
+
+.. table:: Global-route settings and first usage
+
+   ======  ==========  ==========
+   Layer   Held back   Used
+   ======  ==========  ==========
+   M2      30%         34.1%
+   M3      15%         17.4%
+   M4      10%         28.8%
+   M5      10%         9.2%
+   M6      10%         16.8%
+   M7      10%         0.1%
+   ======  ==========  ==========
+
+The first global route of the tree had no overflow. The trunk stays on M4
+and M6, as section 4 assumed, and M7 carries almost nothing. The routed
+wires cost about 270 ps against placement parasitics on the response trunk
+to the far tiles and on the results of the west tiles into the collector.
+Repair on global-route parasitics, with incremental routing of the changed
+nets, brought WNS to -49.5 ps and TNS to -356.0 ps, with one hold path at
+-10.6 ps (run record ``2026-12-22_top_route``).
+
+Detailed routing has not finished. Its first run was stopped from outside
+in the first iteration, after 55 minutes and with 6,936 violations at 30% of
+that iteration. The ECO, extraction and final timing at SS and FF follow it
+in the flow and have not run on the top.
+
+14. Hand-off Views
+==================
+
+``make BLOCK=ledger_bvh views`` writes each view from the final database
+in a session of its own. The views are listed below.
+
+.. table:: Hand-off views of the top
+
+   ==========================  ==============================================================
+   File                        Content
+   ==========================  ==============================================================
+   ledger_bvh.lef              abstract, M6 open over both corridors
+   ledger_bvh_ss.lib           timing model at SS, with the tile's SS model
+   ledger_bvh_tt.lib           timing model at TT, with the tile's TT model
+   ledger_bvh_ff.lib           timing model at FF, with the tile's FF model
+   ledger_bvh_*.spef           extracted parasitics (one rule set serves every corner)
+   ledger_bvh.v, .sdc          netlist without physical cells, and the constraints as read
+   ledger_bvh.gds              the top's cells and wiring, with the tiles and SRAMs as cells
+   ==========================  ==============================================================
+
+The abstract is written by ``flow/ledger_bvh/abstract.tcl``. It removes the
+corridor blockages before writing, because the writer would turn them into
+obstructions, and stops if any wire, via, supply shape or pin of the top
+lies on M6 in a corridor. It then reads the written obstructions back and
+stops if an M6 obstruction reaches into a corridor. The tile's own M6
+obstructions end at the corridor edge.
+
+The kit has no layout for the SRAMs, so they stay empty cells in the GDS.
+The tile stays an empty cell as well until its routed views are copied
+beside its abstract (``make top-tile-views TILE_STAGE=6_final``), after
+which the GDS merges the tile's layout. The timing models are written
+without the driving cell of the constraints, because the top's integrator
+drives every input through cells of its own.
+
+15. Open Items
 ==============
 
-The following items are open after the clock tree.
+The following items are open after global routing.
 
 .. table:: Open items
 
    ==================================================  ===============================================================
    Item                                                State
    ==================================================  ===============================================================
-   Tile reset, tile_rst_n_q_reg to every tile rst_n    -8.6 ps after placement, -54.7 ps after the tree, one register
-                                                       per tile row advised (RTL)
-   Clock tree through make                             built in a scratch session only
-   Result path, tiles to the collector                 closes after repair, a register stage per tile advised (RTL)
+   Detailed route, ECO, extraction, final timing       not finished, first detailed route stopped in iteration 0
+   Response trunk to tiles 0, 4 and 6                  up to -49.5 ps on global-route parasitics
+   Result path, tiles 0 and 1 to the collector         up to -33.3 ps on global-route parasitics, a register stage
+                                                       per tile advised (RTL)
+   SRAM clock arrival                                  50 to 70 ps after the mean core register, 4,034 hold buffers
    Tile views                                          taken from the tile after its tree, before its routing
-   Static IR drop, detailed routing, DRC               not run
+   Antennas                                            ASAP7 has no antenna rules and the tile abstract no antenna values
+   Static IR drop, DRC                                 not run
    ==================================================  ===============================================================

@@ -45,3 +45,8 @@ tile_route_5,183a0a9,tile,detailed_route,n/a,n/a,n/a,0,3119,5134.3,37102
 top_place_e03686b,e03686b,top,place,0.1,0.0,-80.4,n/a,n/a,5805.7,38518
 top_place_e03686b,e03686b,top,global_route,-209.8,-4050.9,-79.9,0,n/a,n/a,n/a
 top_place_e03686b_repair,e03686b,top,global_route,2.2,0.0,9.6,0,n/a,5932.7,40994
+top_route_1,903836e+,top,cts,-68.0,-1750.8,-4.0,n/a,n/a,6570.9,48971
+top_route_2,903836e+,top,cts,4.1,0.0,9.8,n/a,n/a,6319.2,45504
+top_route_2,903836e+,top,global_route,-269.7,-23452.8,-22.7,0,n/a,6319.2,45504
+top_route_2_repair,903836e+,top,global_route,-49.5,-356.0,-10.6,0,n/a,6522.5,46279
+top_route_2,903836e+,top,detailed_route,n/a,n/a,n/a,0,n/a,6522.5,46279

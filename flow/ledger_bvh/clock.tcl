@@ -99,16 +99,23 @@ proc clock_tree_finish {} {
         set net [[$flop findITerm CLK] getNet]
         set driver ""
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "" || [$driver getName] ni $cts_buffers} continue
+        if {$driver eq "" || [[$driver getMaster] getName] ni $cts_buffers} continue
         lassign [$flop getLocation] x y
-        lappend leaves [list $x $y $net]
+        lappend leaves [list $x $y $driver]
     }
     if {![llength $leaves]} {
         error "clock: no leaf of the register tree found for the SRAMs"
     }
 
+    # Each SRAM gets a leaf buffer of its own beside its clock pin, fed from
+    # the net above the nearest register's leaf buffer, so that it is clocked
+    # at the leaf level of the register tree. Hung on the leaf net itself, an
+    # SRAM pin at the end of a long wire slowed that net to 360 ps of slew,
+    # clocked the SRAMs 160 ps after their input registers and took 7,509
+    # hold buffers.
+    set index 0
     foreach pin $sram_clock_pins {
         set box [$pin getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -116,16 +123,30 @@ proc clock_tree_finish {} {
         set best ""
         set distance inf
         foreach leaf $leaves {
-            lassign $leaf leaf_x leaf_y net
+            lassign $leaf leaf_x leaf_y driver
             set span [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$span < $distance} {
                 set distance $span
-                set best $net
+                set best $driver
             }
         }
-        $pin connect $best
-        puts [format "clock: %s/clk on %s, %.1f um from its register" \
-            [[$pin getInst] getName] [$best getName] [ord::dbu_to_microns $distance]]
+        set parent [[$best findITerm A] getNet]
+        $pin connect $parent
+
+        # The buffer goes 2 um outside the macro edge that holds the pin.
+        set macro [[$pin getInst] getBBox]
+        if {$x - [$macro xMin] < [$macro xMax] - $x} {
+            set buffer_x [expr {[$macro xMin] - 2 * [$block getDbUnitsPerMicron]}]
+        } else {
+            set buffer_x [expr {[$macro xMax] + 2 * [$block getDbUnitsPerMicron]}]
+        }
+        insert_buffer -buffer_cell [[$best getMaster] getName] \
+            -load_pins [get_pins "[[$pin getInst] getName]/clk"] \
+            -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $y]] \
+            -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
+        puts [format "clock: %s/clk on %s through sram_clock_buffer_%d, nearest register %.1f um away" \
+            [[$pin getInst] getName] [$parent getName] $index [ord::dbu_to_microns $distance]]
+        incr index
     }
 
     # The long wires to the tiles are buffered before the balance, because

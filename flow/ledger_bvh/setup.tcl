@@ -99,3 +99,56 @@ set floorplan_bank_channel_um  20.0
 set place_density        0.55
 set place_hook           flow/ledger_bvh/global_route_repair.tcl
 set place_hold_margin_ps 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global-route capacity held back per layer. M2 keeps room for pin access
+# to the trunk repeaters, which sit close together in front of the tile pins.
+set grt_layer_adjustments {M2 0.30 M3 0.15 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+# The tree is estimated with M5's RC, so clock nets stay on M4 to M7.
+set grt_clock_layers      {M4 M7}
+set grt_repair_timing     1
+set grt_hold_margin_ps    10
+set grt_repair_tns_pct    100
+set route_end_iteration   64
+# Each Vt's implant needs fillers of its own (DPL-0050 otherwise).
+set route_fill_cells      {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# ECO on the routed top
+# ----------------------------------------------------------------------------
+
+# Flat timing reads hold inside a tile 4 to 6 ps worse than the tile alone,
+# and the top keeps the same margin on its own paths.
+set eco_hold_target_ps    6
+set eco_hold_margin_ps    10
+set eco_setup_margin_ps   5
+
+# ----------------------------------------------------------------------------
+# Finish and views
+# ----------------------------------------------------------------------------
+
+# The kit has no layout for either SRAM, so both stay empty cells in the
+# GDS. The tile's layout is merged once top-tile-views has copied it from
+# the finished tile.
+set views_gds_abstract  {fakeram7_256x256 fakeram7_64x256}
+set views_gds_macros    [list $tile_views/ledger_tile.gds]
+
+# The typical view is written with the tile's typical model. The SRAMs'
+# only view serves every corner.
+set views_macro_libs [dict create \
+    tt [list $kit_lib/fakeram7_256x256.lib $kit_lib/fakeram7_64x256.lib $tile_views/ledger_tile_tt.lib]]
+
+# ----------------------------------------------------------------------------
+# ECO on the routed top
+# ----------------------------------------------------------------------------
+
+# The ECO's detailed route stopped with a segmentation fault on the tile, so
+# it is off here too until it runs there.
+set eco_repair           0
+set eco_hold_target_ps   6
+set eco_hold_margin_ps   10
+set eco_setup_margin_ps  5

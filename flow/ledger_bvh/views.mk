@@ -57,6 +57,15 @@ test-check-floorplan-top: build/ledger_bvh/3_place.odb
 	grep "^FAIL pin_side" build/ledger_bvh/reports/check_floorplan_bad.txt
 	@echo "check_floorplan rejects a top with a fabric port on the east edge"
 
+# The abstract script must stop on an M6 strap of the top in a corridor.
+.PHONY: test-abstract-top
+test-abstract-top: build/ledger_bvh/3_place.odb
+	@if openroad -no_init -exit -threads 1 tests/cases/abstract/top_m6_in_corridor.tcl \
+	    > build/ledger_bvh/reports/abstract_bad.txt 2>&1; then \
+	    echo "the abstract script accepted M6 of the top in a corridor"; exit 1; fi
+	grep "M6 in a corridor" build/ledger_bvh/reports/abstract_bad.txt
+	@echo "the abstract script rejects M6 of the top in a corridor"
+
 # ----------------------------------------------------------------------------
 # Clock tree report
 # ----------------------------------------------------------------------------

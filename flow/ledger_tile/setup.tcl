@@ -102,6 +102,9 @@ set route_fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASA
 # ECO on the routed tile
 # ----------------------------------------------------------------------------
 
+# The ECO's detailed route stopped twice with a segmentation fault while it
+# built its guide query, so the routed tile goes on unrepaired for now.
+set eco_repair              0
 # The top times the tile's hold with 4 to 6 ps less than the tile alone
 # shows, so the ECO repairs hold up to a margin.
 set eco_hold_target_ps      6

@@ -48,7 +48,7 @@ inputs.cts       := flow/lib/common.tcl flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl 
                     $(BUILD)/3_place.odb
 inputs.grt       := flow/lib/common.tcl flow/lib/grt.tcl $(BUILD)/4_cts.odb
 inputs.route     := flow/lib/common.tcl flow/lib/route.tcl $(BUILD)/5_1_grt.odb
-inputs.eco       := flow/lib/common.tcl flow/lib/eco.tcl $(BUILD)/5_route.odb
+inputs.eco       := flow/lib/common.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl $(BUILD)/5_route.odb
 inputs.finish    := flow/lib/common.tcl flow/lib/finish.tcl $(BUILD)/5_2_eco.odb
 inputs.views     := flow/lib/views.tcl flow/lib/stream.py $(wildcard $(BLOCK_DIR)/abstract.tcl) \
                     $(BUILD)/6_final.odb
@@ -101,6 +101,10 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 $(BUILD)/5_2_eco.odb: $(BUILD)/eco.stamp
 	$(OPENROAD) -log $(BUILD)/logs/eco.log flow/lib/eco.tcl > /dev/null \
 	    || (tail -n 20 $(BUILD)/logs/eco.log; exit 1)
+	if [ -f $(BUILD)/5_2_eco_placed.odb ]; then \
+	    $(OPENROAD) -log $(BUILD)/logs/eco_route.log flow/lib/eco_route.tcl > /dev/null \
+	        || { tail -n 20 $(BUILD)/logs/eco_route.log; exit 1; }; \
+	fi
 
 $(BUILD)/6_final.odb: $(BUILD)/finish.stamp
 	$(OPENROAD) -log $(BUILD)/logs/finish.log flow/lib/finish.tcl > /dev/null \

@@ -30,6 +30,21 @@ for cell in layout.each_cell():
 for path in gds.split():
     layout.read(path)
 
+# Signal wire segments of the database, in database units (nm), on the
+# layer map's M1 to M9 (layer 19 for M1, ten times the metal number above).
+wires = globals().get("wires", "")
+if wires:
+    scale = 0.001 / layout.dbu
+    added = 0
+    with open(wires) as listing:
+        for line in listing:
+            name, x0, y0, x1, y1 = line.split()
+            number = int(name[1:])
+            layer = layout.layer(19 if number == 1 else 10 * number, 0)
+            top_cell.shapes(layer).insert(pya.Box(*(round(int(value) * scale) for value in (x0, y0, x1, y1))))
+            added += 1
+    print(f"stream: {added} wire segments of the database drawn again")
+
 merged = pya.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(top).copy_tree(top_cell)

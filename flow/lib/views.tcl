@@ -43,9 +43,32 @@ if {$view eq "gds"} {
             lappend abstract [file rootname [file tail $path]]
         }
     }
+    # The DEF writer shortens a few wire ends that the router extended, so
+    # every signal wire segment of the database is also written out and
+    # drawn over the DEF's wires in the GDS.
+    read_db $build/6_final.odb
+    set wires $build/6_final_wires.txt
+    set channel [open $wires w]
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set box [$shape cget -shape]
+                if {[$box isVia]} continue
+                puts $channel "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+            }
+        }
+    }
+    close $channel
+
     exec klayout -b -rd tech=$platform/KLayout/asap7.lyt -rd lefs=$lefs -rd gds=$layouts \
         -rd design=$build/6_final.def -rd top=$design_top -rd out=$views/$design_top.gds \
-        -rd abstract=$abstract -r flow/lib/stream.py >@ stdout 2>@ stderr
+        -rd abstract=$abstract -rd wires=$wires -r flow/lib/stream.py >@ stdout 2>@ stderr
     exit
 }
 
