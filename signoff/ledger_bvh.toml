@@ -121,14 +121,12 @@ to_ns    = "workload_to_ns"
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
-# Synthesis names the ingress write pointer after the synchronizer input
-# that it drives (u_write_pointer_sync.async_in).
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_egress_fifo.publish_bin_q[2]_reg", "u_egress_fifo.publish_gray_q[*]_reg",
           "u_egress_fifo.read_bin_q[2]_reg", "u_egress_fifo.read_gray_q[*]_reg",
           "u_ingress_fifo.read_bin_q[2]_reg", "u_ingress_fifo.read_gray_q[*]_reg",
-          "u_ingress_fifo.u_write_pointer_sync.async_in[*]_reg",
+          "u_ingress_fifo.write_bin_q[2]_reg", "u_ingress_fifo.write_gray_q[*]_reg",
           "u_link.core_state_q[*]_reg", "u_link.fabric_state_q[*]_reg"]
 reason = "Gray-coded FIFO pointers and the two-bit Gray link state, each into a two-stage synchronizer"
 

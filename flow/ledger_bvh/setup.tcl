@@ -69,6 +69,9 @@ set synth_clock_gate_cell ICGx1_ASAP7_75t_L
 # DFFASRHQNx1, which scan leaves alone.
 set synth_flop_dont_use   {DFFHQx4* DFFLQ* DFFHQNx2* DFFHQNx3*}
 set synth_dont_use        {*x1p*_ASAP7* *xp*_ASAP7*}
+# Flops keep the names of the RTL registers, which the RTL comparison
+# partners by name.
+set synth_register_names  1
 
 # ----------------------------------------------------------------------------
 # Scan

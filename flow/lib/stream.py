@@ -4,9 +4,19 @@
 # klayout -b -rd tech=LYT -rd lefs="A B" -rd gds="C D" -rd design=DEF
 #         -rd top=NAME -rd out=GDS -r flow/lib/stream.py
 
+import os
+import re
 import sys
 
 import pya
+
+
+# KLayout ends with status 0 and no message on sys.exit with a string, so
+# errors are printed and the status is given as a number.
+def stop(message):
+    print(f"stream: {message}", file=sys.stderr, flush=True)
+    sys.exit(1)
+
 
 # The platform's .lyt names its LEFs relative to the DEF folder, which loses
 # the vias of a DEF read from anywhere else. The LEFs are given here by full
@@ -14,13 +24,32 @@ import pya
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+
+# The reader looks up a relative LEF path in the DEF folder and skips it
+# quietly when it is not there. A macro without a LEF gets an empty box, so
+# a mirrored instance of it lands one macro height off its place. Paths are
+# therefore made absolute here, and a missing LEF or macro stops the stream.
+lef_paths = [os.path.abspath(path) for path in lefs.split()]
+missing = [path for path in lef_paths if not os.path.isfile(path)]
+if missing:
+    stop(f"no LEF at {', '.join(missing)}")
+options.lefdef_config.lef_files = lef_paths
+
+lef_macros = set()
+for path in lef_paths:
+    with open(path) as lef:
+        lef_macros.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.MULTILINE))
 
 layout = pya.Layout()
 layout.read(design, options)
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit(f"stream: no cell {top} in the DEF")
+    stop(f"no cell {top} in the DEF")
+
+masters = {layout.cell(index).name for index in top_cell.each_child_cell()}
+unknown = sorted(name for name in masters if not name.startswith("VIA_") and name not in lef_macros)
+if unknown:
+    stop(f"no LEF macro for {', '.join(unknown)}")
 
 # Cells from the LEF carry only pins and obstructions. They are emptied and
 # filled from the cell GDS, while the vias that the DEF reader made are kept.

@@ -78,6 +78,23 @@ foreach module $synth_keep_hierarchy {
 }
 
 # ----------------------------------------------------------------------------
+# Register names
+# ----------------------------------------------------------------------------
+
+# Flattening leaves each register output with whichever alias sorts first,
+# often a port or a wire of the parent, and memory_share packs several words
+# of an unpacked array into one row. With synth_register_names set, arrays
+# are mapped to flops in their declared shape first and every register
+# output is marked, so that each flop takes the name its own module declares.
+if {[info exists synth_register_names] && $synth_register_names} {
+    yosys proc
+    flatten
+    memory_collect
+    memory_map
+    setattr -set register_output 1 {t:$*dff*} {%x:+[Q]} {t:$*dff*} %d
+}
+
+# ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
