@@ -53,18 +53,27 @@ The die is built up from south to north as follows.
    Band               From (um)    Height (um)  Content
    =================  ===========  ===========  ==========================================
    South tile row     1.350        65.610       tiles 6 to 11, MX, outside the core
-   South band         66.960       56.160       trunk, slots, arbitration, repeaters
-   SRAM row           123.120      84.000       query SRAM, fabric logic, eight bank SRAMs
-   North band         207.120      56.400       trunk, slots, arbitration, repeaters
-   North tile row     263.520      65.610       tiles 0 to 5, R0, outside the core
-   Die                0            330.480
+   South pin band     66.960       2.160        no rows or straps, access to the tile pins
+   South band         69.120       56.160       trunk, slots, arbitration, repeaters
+   SRAM row           125.280      84.000       query SRAM, fabric logic, eight bank SRAMs
+   North band         209.280      56.400       trunk, slots, arbitration, repeaters
+   North pin band     265.680      2.160        no rows or straps, access to the tile pins
+   North tile row     267.840      65.610       tiles 0 to 5, R0, outside the core
+   Die                0            334.800
    =================  ===========  ===========  ==========================================
 
-The core is the spine alone (66.960 to 263.520 um), inset 1.08 um from the
+The core is the spine alone (69.120 to 265.680 um), inset 1.08 um from the
 west and east edges so that no grid shape other than the M9 supply pins
 touches the die edge. The tile rows lie between core and die, so no row,
 rail or lower-layer strap of the top reaches into them. The core height is rounded up to whole rows, which gives the north band
 0.24 um more than the south band.
+
+A pin band of 2.16 um (floorplan_pin_band_um) separates the core from each
+tile row. In run top_full_1 the core ended at the tile edge, and the spine's
+last M6 strap and the ends of its M5 straps lay within 0.13 um of the tile
+pins. Detailed routing then stopped at 454 violations, every one at the
+north row's edge, on the pins in line with an M5 strap. In the band the
+router can jog on M4 and M6 to reach those pins.
 
 The width is set by the tile rows. The tile pitch is the tile width plus a
 gap of at least 5 um, rounded up to the grid, which gives 136.512 um and a
@@ -91,9 +100,10 @@ bank at about the same distance (section 5). Adjacent banks stand back to
 back with a sliver of about 1.3 um between them, left by the grid. The
 tap-cell halo of 2 um removes the rows in it.
 
-The die is 824.256 x 330.480 um (0.272 mm2). The plan estimated 665 x 240 um
+The die is 824.256 x 334.800 um (0.276 mm2). The plan estimated 665 x 240 um
 from a tile of 102.4 x 51.2 um. The difference is the larger tile (28% wider
-and 28% taller) and the taller bands derived in section 4.
+and 28% taller), the taller bands derived in section 4 and the two pin
+bands.
 
 3. Bank Channel
 ===============
@@ -404,6 +414,14 @@ pin hung directly on a register leaf net loaded that net through a long
 wire to 360 ps of slew and clocked the SRAM 160 ps after its input
 registers. The tree is estimated with the RC of M5, and the global router
 keeps clock nets on M4 to M7.
+
+A register placed apart from its cluster hangs at the end of a long leaf
+wire. The tile reset registers, which stand beside their tiles, were up to
+110 um from their leaf buffer in run top_full_1 and reached 160.9 ps of
+clock slew at TT against the limit of 60 ps. Every register more than 40 um
+from its leaf buffer therefore gets a BUFx4 halfway along the wire. On the
+clock tree of top_full_1 that placed 64 buffers and brought the worst
+estimated clock-pin slew at SS from 126.1 ps to 68.5 ps.
 
 12. Placement and Clock Tree Results
 ====================================

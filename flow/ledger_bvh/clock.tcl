@@ -88,6 +88,41 @@ proc balance_tiles {} {
     }
 }
 
+# A register placed apart from its cluster hangs at the end of a long leaf
+# wire, and the tile reset registers beside the tiles reached 161 ps of clock
+# slew at TT that way (at most 60). Each such register gets a buffer halfway
+# along the wire, which splits it in two.
+set clock_leaf_span_um 40
+
+proc split_long_leaves {} {
+    global clock_leaf_span_um
+    set block [ord::get_db_block]
+    set limit [expr {$clock_leaf_span_um * [$block getDbUnitsPerMicron]}]
+    set index 0
+    foreach flop [$block getInsts] {
+        set clock [$flop findITerm CLK]
+        if {$clock eq "NULL"} continue
+        set net [$clock getNet]
+        if {$net eq "NULL"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} continue
+        lassign [$flop getLocation] x y
+        lassign [$driver getLocation] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} continue
+        set middle_x [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]]
+        set middle_y [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
+            -load_pins [get_pins "[$flop getName]/CLK"] \
+            -location [list $middle_x $middle_y] \
+            -buffer_name clock_leaf_buffer_$index -net_name clock_leaf_$index
+        incr index
+    }
+    puts "clock: $index registers more than $clock_leaf_span_um um from their leaf buffer, each split by a buffer"
+}
+
 proc clock_tree_finish {} {
     global sram_clock_pins sram_clock_peers cts_buffers
     set block [ord::get_db_block]
@@ -151,6 +186,7 @@ proc clock_tree_finish {} {
 
     # The long wires to the tiles are buffered before the balance, because
     # that moves the tile pins by about 170 ps.
+    split_long_leaves
     set_propagated_clock [all_clocks]
     repair_clock_nets
     balance_tiles

@@ -104,9 +104,13 @@ set die_w      [expr {$tile_pitch * 6 + [snap_up $gap $x_grid]}]
 # row, rail or lower-layer strap of the top reaches into them. The core
 # stops short of the west and east edges, because grid shapes that touch
 # the die edge would become supply pins on their own layers.
-set core_y0 [snap_up $tile_h $y_grid]
-set core_y1 [expr {$core_y0 + [snap_up [expr {2 * $band + $sram_h}] $row_h]}]
-set die_h   [expr {$core_y1 + $core_y0}]
+# A pin band without rows or straps separates the core from each tile row.
+# With the straps ending right at the tile edge, the router could not reach
+# the tile pins that lie in line with an M5 strap or over the last M6 strap.
+set pin_band [snap_near $floorplan_pin_band_um $y_grid]
+set core_y0  [expr {[snap_up $tile_h $y_grid] + $pin_band}]
+set core_y1  [expr {$core_y0 + [snap_up [expr {2 * $band + $sram_h}] $row_h]}]
+set die_h    [expr {$core_y1 + $core_y0}]
 set core_x  1.08
 
 initialize_floorplan \
@@ -124,14 +128,15 @@ source $platform/openRoad/make_tracks.tcl
 # below them and face north, so every tile pin looks at the spine. The tiles
 # lie outside the core, where place_macro refuses them, so they are placed
 # through the database.
-set south_y [expr {$core_y0 - $tile_h}]
+set south_y [expr {$core_y0 - $pin_band - $tile_h}]
+set north_y [expr {$core_y1 + $pin_band}]
 foreach tile $tiles {
     regexp {(\d+)} [$tile getName] -> index
     set column [expr {$index % 6}]
     set x [expr {[snap_up $gap $x_grid] + $column * $tile_pitch}]
     if {$index < 6} {
         $tile setOrient R0
-        $tile setLocation [expr {round($x * $dbu)}] [expr {round($core_y1 * $dbu)}]
+        $tile setLocation [expr {round($x * $dbu)}] [expr {round($north_y * $dbu)}]
     } else {
         $tile setOrient MX
         $tile setLocation [expr {round($x * $dbu)}] [expr {round($south_y * $dbu)}]
@@ -178,7 +183,7 @@ puts [format "floorplan: banks from %.3f to %.3f um, query SRAM at %.3f um, corr
 
 # The SoC debug bus crosses both tile rows on M6 in the tiles' outer band,
 # through the gaps between tiles as well.
-set north_top [expr {$core_y1 + $tile_h}]
+set north_top [expr {$north_y + $tile_h}]
 foreach {y0 y1} [list 0 [expr {$south_y + $corridor_h}] [expr {$north_top - $corridor_h}] $die_h] {
     odb::dbObstruction_create $chip $corridor_layer 0 [expr {round($y0 * $dbu)}] \
         [expr {round($die_w * $dbu)}] [expr {round($y1 * $dbu)}]

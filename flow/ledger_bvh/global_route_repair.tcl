@@ -23,7 +23,7 @@ report_stage place_global_route
 
 set cells_before [llength [$chip getInsts]]
 repair_design
-repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $place_setup_margin_ps
 puts "place: [expr {[llength [$chip getInsts]] - $cells_before}] cells added by setup repair on routed wires"
 
 report_stage place_global_route_repair

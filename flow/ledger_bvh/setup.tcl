@@ -97,6 +97,10 @@ set floorplan_tile_gap_um      5.0
 set floorplan_band_um          56.0
 set floorplan_bank_channel_um  20.0
 
+# Free band between the core edge and each tile row. The spine's M5 and M6
+# straps end at the core edge, and the tile pins need room beyond them.
+set floorplan_pin_band_um      2.16
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -104,6 +108,10 @@ set floorplan_bank_channel_um  20.0
 set place_density        0.55
 set place_hook           flow/ledger_bvh/global_route_repair.tcl
 set place_hold_margin_ps 10
+
+# The trunk lost 32 ps from placement to the clock tree and 35 ps more by
+# global route in the first full run, so placement repairs with a margin.
+set place_setup_margin_ps 30
 
 # ----------------------------------------------------------------------------
 # Routing
