@@ -423,6 +423,14 @@ from its leaf buffer therefore gets a BUFx4 halfway along the wire. On the
 clock tree of top_full_1 that placed 64 buffers and brought the worst
 estimated clock-pin slew at SS from 126.1 ps to 68.5 ps.
 
+The tile tree ends in one buffer for each pair of neighbouring tiles, 70 to
+170 um from their clock pins. In run top_full_2 the routed wire into
+``g_tile[5].u_tile/clk_core`` had 405.7 ps of slew at FF, and the tile
+model then asked 130.9 ps of hold at the tile inputs. Each tile clock pin
+therefore gets a BUFx12f of its own, 1 um inside the core below the pin. On
+the clock tree of top_full_2 this brought the estimated slew at the tile
+pins at SS from up to 281.3 ps to about 22 ps. No full run has used it yet.
+
 12. Placement and Clock Tree Results
 ====================================
 

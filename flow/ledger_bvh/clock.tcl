@@ -123,6 +123,35 @@ proc split_long_leaves {} {
     puts "clock: $index registers more than $clock_leaf_span_um um from their leaf buffer, each split by a buffer"
 }
 
+# The tile tree ended in one buffer for each pair of neighbouring tiles,
+# 70 to 170 um from their clock pins. Routed, the last wire into a tile pin
+# had 405.7 ps of slew at FF, which raised the hold the tile model asks at
+# its inputs to 131 ps. Each tile pin therefore gets a buffer of its own
+# just inside the core, below the pin.
+proc buffer_tile_clocks {} {
+    global floorplan_pin_band_um
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set index 0
+    foreach tile [$block getInsts] {
+        if {[[$tile getMaster] getName] ne "ledger_tile"} continue
+        set box [[$tile findITerm clk_core] getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {[[$tile getBBox] yMin] >= [$core yMax]} {
+            set y [expr {[$core yMax] / double($dbu) - 1.0}]
+        } else {
+            set y [expr {[$core yMin] / double($dbu) + 1.0}]
+        }
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L \
+            -load_pins [get_pins "[$tile getName]/clk_core"] \
+            -location [list $x $y] \
+            -buffer_name tile_clock_buffer_$index -net_name tile_clock_$index
+        incr index
+    }
+    puts "clock: $index tile clock pins each driven by a buffer of its own"
+}
+
 proc clock_tree_finish {} {
     global sram_clock_pins sram_clock_peers cts_buffers
     set block [ord::get_db_block]
@@ -187,6 +216,7 @@ proc clock_tree_finish {} {
     # The long wires to the tiles are buffered before the balance, because
     # that moves the tile pins by about 170 ps.
     split_long_leaves
+    buffer_tile_clocks
     set_propagated_clock [all_clocks]
     repair_clock_nets
     balance_tiles
