@@ -81,8 +81,8 @@ in the last column. Bench runs are named as ``bench:RUN`` (top bench ``ledger_bv
      - The center band cannot carry the trunk.
      - high
      - Trunk on M4 and M6 in the bands and on M6 over the SRAMs. 128-bit memory-write path.
-     - top global route of top_full_1 (runs/2026-12-22_top_signoff.rst): 0 overflow, with 29.2% of the die's M4
-       capacity and 16.8% of its M6 capacity used
+     - top global route of top_full_2 (runs/2026-12-23_top_full_2.rst): 0 overflow, with 29.8% of the die's M4
+       capacity and 15.5% of its M6 capacity used, and detailed route to 0 violations
    * - R12
      - The tile outline is too small for its own flip-flops.
      - high
@@ -99,14 +99,16 @@ in the last column. Bench runs are named as ``bench:RUN`` (top bench ``ledger_bv
      - The top's cell estimate leaves out broadcast repeaters and SRAM hold buffers.
      - medium
      - Buffers counted in the top's placed estimate. SRAM input registers on the SRAMs' clock branch.
-     - top repair_design and hold repair counts of top_full_1: 12,704 and 8,776 buffers from repair_design and
-       1,240 hold buffers at placement, 379 hold buffers at global route, 45,010 cells after repair
+     - top repair_design and hold repair counts of top_full_2 (runs/2026-12-23_top_full_2.rst): 12,719 and 7,468
+       buffers from repair_design and 1,170 hold buffers at placement, 1,858 hold buffers after the clock tree, 848
+       buffers and 233 hold buffers at global route, 42,597 cells after repair
    * - R15
      - The tile's M3 pins cannot be reached with the SRAMs against the tile rows.
      - medium
      - Pin-access gap between each tile row and the spine's macros.
-     - floorplan check of pin sides, detailed route at the top: in top_full_1 the route had not finished, so pin
-       access at the tile pins is not yet shown
+     - floorplan check of pin sides, detailed route at the top. In top_full_1 the spine's straps ran up to the
+       tile edge and the route stalled at 454 violations there. With a pin band of 2.16 um between core and tile
+       rows, top_full_2 routed to 0 violations (runs/2026-12-23_top_full_2.rst)
    * - R16
      - Each reset reached live logic in the other clock domain asynchronously. A fabric reset alone could drop the
        core side's valid flag in the middle of a memory-write beat, and a core reset alone could drop

@@ -57,3 +57,48 @@ markers died without a message in two of three runs while it held up to
 19 GB, and the other left 5 M3 markers against the rails near the
 ``rsp_data`` ports. No ECO database went through finish or sign-off, and
 the trial scripts are not in the flow: ``eco_repair`` stays 0.
+
+4. Trials on tile_full_3
+========================
+
+A second set of trial scripts was run on the routed database of
+``tile_full_3``. They repair setup by Vt swaps alone, to a 25 ps margin,
+swap the drivers of nets slower than 300 ps to SLVT, and add hold
+buffers to 10 ps without taking setup below the margin. The global router
+is started before any cell is swapped, because the resizer otherwise
+stopped with a segmentation fault in its dirty-net callback. Unchanged
+cells are locked around ``detailed_placement``, and a net that the router
+reports without an access point (DRT-1231) is recorded, its wiring
+destroyed and the next pass carries on.
+
+.. table:: Tile ECO trial on tile_full_3 (SS setup, FF hold)
+
+   ===========================  ==============  ======================
+   Figure                       tile_full_3     After ECO, extracted
+   ===========================  ==============  ======================
+   WNS (ps)                     -20.6           +4.3
+   Output setup (ps)            -19.9           met
+   Hold (ps)                    +5.9            +9.7
+   Slew misses                  2               0
+   Route markers                0               5
+   ===========================  ==============  ======================
+
+The repair added 55 hold buffers and swapped 148 cells to SLVT (3.8% to
+4.2%), in 2 minutes. Because the resizer's Vt swaps drop the wiring of
+every net on a swapped cell, 676 nets went to the router instead of the
+317 intended. The first detailed-route pass left about 1,700 markers, the
+second 4, and three to five stayed, M3 and M4 spacing to VSS on
+``u_sat_tester/operand_b[1]``, ``u_sat_tester/net995`` and net3078. The
+run took 41.8 minutes at four threads and peaked at 10.1 GB.
+
+The sign-off command judged a database finished from this result, outside
+make (``--only slack,electrical,clocks,lvs,placement,routing,equiv``).
+slack and electrical passed every item and failed only on the four tile
+rows in ``signoff/pending`` that nothing failed under. placement, lvs and
+equiv passed. routing failed on the markers::
+
+   fail rules/Metal_Spacing/M3: 1 in routing/violations.txt: VSS and u_sat_tester/operand_b[1] at 25.733 44.837 um
+   fail rules/Metal_Spacing/M4: 1 in routing/violations.txt: VSS and u_sat_tester/operand_b[1] at 28.380 30.222 um
+
+clocks did not finish and drc was not run. The stage therefore stays off
+(``eco_repair 0``), and the tile's hand-off remains ``tile_full_3``.

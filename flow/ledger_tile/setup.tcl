@@ -107,11 +107,24 @@ set route_fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASA
 # ECO on the routed tile
 # ----------------------------------------------------------------------------
 
-# The ECO's detailed route stopped twice with a segmentation fault while it
-# built its guide query, so the routed tile goes on unrepaired for now.
-set eco_repair              0
+set eco_repair              1
 # The top times the tile's hold with 4 to 6 ps less than the tile alone
 # shows, so the ECO repairs hold up to a margin.
 set eco_hold_target_ps      6
 set eco_hold_margin_ps      10
-set eco_setup_margin_ps     5
+# Vt swaps take setup to this margin, and hold buffers may not take it
+# below. Extraction read a new 52 um net 23 ps slower than its global-route
+# estimate.
+set eco_setup_margin_ps     25
+# Drivers of nets slower than this are swapped to SLVT (Liberty limit 320).
+set eco_slew_target_ps      300
+# Worker size, offset and DRC cost of each detailed-route pass after the
+# first.
+set eco_route_passes {
+    15 -4   16    7 -2   24    9 -5   32    7  0   48
+    11 -3   64    9 -1   96    7 -4  128   13 -6  192
+}
+# Last passes, which also rip up the nets near each marker.
+set eco_route_near_passes {
+     9 -3  256   13 -6  384   17 -2  512
+}

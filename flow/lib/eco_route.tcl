@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_route.tcl: detailed route and fill after the routed-database ECO
+# eco_route.tcl: repair, legalization and detailed route of the ECO
 # ----------------------------------------------------------------------------
 
 source flow/lib/common.tcl
@@ -7,27 +7,409 @@ source flow/lib/common.tcl
 set ::clock_tree_built 1
 load_stage $build/5_2_eco_placed.odb
 set_propagated_clock [all_clocks]
+set chip [ord::get_db_block]
 file delete -force $build/reports/eco_drc.rpt
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The resizer estimates each net that it changes from the incremental global
+# route, which starts from the guides kept in the database. All other nets
+# keep the parasitics extracted by eco.tcl. Fillers go first, since their
+# removal would leave the estimate out of date (EST-0104 in the resizer).
+# The global router must be running before any cell is swapped, or the
+# resizer's first swapMaster crashes in its callback.
+remove_fillers
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/5_route.spef
+}
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Cell state
+# ----------------------------------------------------------------------------
+
+# Outline and pin boxes of a master. A Vt swap keeps them, and so keeps the
+# cell's place and its wires.
+proc footprint {master} {
+    set shape [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        set box [$mterm getBBox]
+        lappend shape [$mterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    return $shape
+}
+
+# Master, footprint, location, orientation and the net on each signal pin of
+# every cell.
+proc cell_state {} {
+    set footprints [dict create]
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set master_name [$master getName]
+        if {![dict exists $footprints $master_name]} {
+            dict set footprints $master_name [footprint $master]
+        }
+        set pins [dict create]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set pins [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set cells [$inst getName] [list $master_name [dict get $footprints $master_name] \
+            [$inst getLocation] [$inst getOrient] $pins]
+    }
+    return $cells
+}
+
+set cells_before [cell_state]
+
+# ----------------------------------------------------------------------------
+# Setup and slew by Vt swaps
+# ----------------------------------------------------------------------------
+
+# A Vt swap changes no footprint, so it needs no legalization and no new
+# wiring. Setup is taken to a margin this way first.
+repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence vt_swap -repair_tns 100
+
+# Each net slower than the target gets its driver in SLVT. The target is set
+# as a design limit for the search and the Liberty limit is put back after.
+set slew_limit [sta::time_sta_ui [sta::max_slew_check_limit]]
+set_max_transition $eco_slew_target_ps [current_design]
+set slew_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set swapped 0
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} continue
+            if {[get_lib_cells -quiet */$faster] eq ""} continue
+            replace_cell [get_full_name $cell] $faster
+            incr swapped
+        }
+    }
+    incr slew_swaps $swapped
+    if {$swapped == 0} break
+}
+set_max_transition $slew_limit [current_design]
+puts "eco: $slew_swaps drivers of slow nets swapped to SLVT"
+
+# ----------------------------------------------------------------------------
+# Remaining repair
+# ----------------------------------------------------------------------------
+
+# Buffers are not removed, since each removal merges two routed nets that
+# then have to be routed again.
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 \
+        -max_buffer_percent 5 -skip_buffer_removal
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_target_ps} {
+    repair_timing -hold -setup_margin $eco_setup_margin_ps -hold_margin $eco_hold_margin_ps \
+        -max_buffer_percent 5
+}
+repair_design
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Only new and resized cells are legalized. The others, Vt swaps included,
+# are locked for detailed_placement and given back their status afterwards.
+set locked {}
+foreach inst [$chip getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 1] eq [footprint [$inst getMaster]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+regroup_fences
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Nets routed again
+# ----------------------------------------------------------------------------
+
+# A net is routed again when a cell on it is new, resized or moved, or when
+# its pins changed without that (swapped inputs, a cloned driver). Its old
+# wire would otherwise stay on pins it has lost, or miss the ones it has
+# gained.
+set cells_after [cell_state]
+set nets [dict create]
+set placed {}
+set added 0
+set moved 0
+set swapped 0
+set removed 0
+dict for {name state} $cells_after {
+    lassign $state master shape location orient pins
+    if {![dict exists $cells_before $name]} {
+        incr added
+        lappend placed $name
+        dict for {pin net} $pins { dict set nets $net 1 }
+        continue
+    }
+    lassign [dict get $cells_before $name] old_master old_shape old_location old_orient old_pins
+    set changed [expr {$shape ne $old_shape || $location ne $old_location || $orient ne $old_orient}]
+    if {$changed} {
+        incr moved
+        lappend placed $name
+    } elseif {$master ne $old_master} {
+        incr swapped
+    }
+    dict for {pin net} [dict merge $old_pins $pins] {
+        set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+        set new_net [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
+        if {$changed || $old_net ne $new_net} {
+            foreach net [list $old_net $new_net] {
+                if {$net ne ""} { dict set nets $net 1 }
+            }
+        }
+    }
+}
+dict for {name state} $cells_before {
+    if {[dict exists $cells_after $name]} continue
+    incr removed
+    dict for {pin net} [lindex $state 4] { dict set nets $net 1 }
+}
+set changed_nets [dict size $nets]
+
+# Signal wiring on M1 and M2 over a new or moved cell would block the access
+# to its pins, and the first routing pass keeps routed nets as they are. Such
+# nets are routed again as well. Clock nets keep their wiring.
+set halo [expr {2 * [[[ord::get_db_tech] findLayer M2] getPitch]}]
+set bin [expr {10 * [$chip getDbUnitsPerMicron]}]
+set areas [dict create]
+foreach name $placed {
+    set box [[$chip findInst $name] getBBox]
+    set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                   [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    lassign $area x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+            dict lappend areas $bx,$by $area
+        }
+    }
+}
+
+# The repair has already destroyed the wiring of some nets, so the shapes
+# are read from the database that this session started from.
+set source_db [odb::dbDatabase_create]
+odb::read_db $source_db $build/5_2_eco_placed.odb
+set source [[$source_db getChip] getBlock]
+set covering 0
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
+foreach net [$source getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[dict exists $nets [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit 0
+    $paths begin $wire
+    while {!$hit && [$paths getNextPath $path]} {
+        while {!$hit && [$paths getNextShape $piece]} {
+            set shape [odb::dbWirePathShape_shape_get $piece]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer ni {M1 M2}} continue
+            set box [$shape getBox]
+            set sx0 [$box xMin]
+            set sy0 [$box yMin]
+            set sx1 [$box xMax]
+            set sy1 [$box yMax]
+            for {set bx [expr {$sx0 / $bin}]} {!$hit && $bx <= $sx1 / $bin} {incr bx} {
+                for {set by [expr {$sy0 / $bin}]} {!$hit && $by <= $sy1 / $bin} {incr by} {
+                    if {![dict exists $areas $bx,$by]} continue
+                    foreach area [dict get $areas $bx,$by] {
+                        lassign $area x0 y0 x1 y1
+                        if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+                            set hit 1
+                            break
+                        }
+                    }
+                }
+            }
+        }
+    }
+    if {$hit} {
+        dict set nets [$net getName] 1
+        incr covering
+    }
+}
+
+# Nets that an earlier run of this stage stopped on with DRT-1231 (a pin
+# without access point) are routed again too. The router then reported
+# nets that no change had touched.
+set no_access_file $build/eco_no_access_nets.txt
+set no_access 0
+if {[file exists $no_access_file]} {
+    set channel [open $no_access_file r]
+    foreach name [split [read $channel] \n] {
+        if {$name ne "" && ![dict exists $nets $name]} {
+            dict set nets $name 1
+            incr no_access
+        }
+    }
+    close $channel
+}
+
+proc destroy_wires {block names} {
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+set rerouted [destroy_wires $chip [dict keys $nets]]
+puts "eco: $added cells added, $moved resized or moved, $swapped Vt swaps, $removed removed"
+puts "eco: $rerouted nets routed again: $changed_nets changed, $covering over new cells, $no_access without pin access before"
+
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+# The global router destroys the wiring of each net that it marks dirty, and
+# a Vt swap marks every net on the cell. Nets that are not routed again get
+# their wiring back from the database that this session started from.
+set restored 0
+foreach net [$chip getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[dict exists $nets [$net getName]]} continue
+    set original [$source findNet [$net getName]]
+    if {$original eq "NULL" || [$original getWire] eq "NULL"} continue
+    [odb::dbWire_create $net] append [$original getWire]
+    incr restored
+}
+odb::dbDatabase_destroy $source_db
+puts "eco: $restored nets on Vt-swapped cells keep their wiring"
+
+set unrouted {}
+foreach net [$chip getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted [$net getName]
+    }
+}
+puts "eco: [llength $unrouted] signal nets without wiring go to the router"
+report_stage eco_repair
 
 # ----------------------------------------------------------------------------
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------------
 
-detailed_route -droute_end_iter $route_end_iteration -verbose 1 \
-    -output_drc $build/reports/eco_drc.rpt
-
-set markers 0
-set channel [open $build/reports/eco_drc.rpt r]
-foreach line [split [read $channel] \n] {
-    if {[string match "violation type:*" [string trim $line]]} { incr markers }
+# The stock schedule starts with three passes over the whole tile, which
+# keep every routed net and take about a quarter of an hour each here. One
+# pass with large workers routes the nets without wires, and the later
+# passes visit only the workers that hold markers. The costs change from
+# pass to pass, since a pass with the same costs and no progress turns into
+# one over stubborn tiles, which held up to 19 GB. Arguments of step_dr:
+# size, offset, maze iterations, DRC, marker and fixed-shape costs, marker
+# decay, ripup mode (3 keeps routed nets, 0 rips up at markers), follow
+# guides.
+set passes [list {21 0 3 8 0 8 0.95 3 1}]
+foreach {size offset cost} $eco_route_passes {
+    lappend passes [list $size $offset 8 $cost [expr {2 * $cost}] [expr {8 * $cost}] 0.95 0 0]
 }
-close $channel
 
-remove_fillers
+# A marker between a rerouted net and a power via stack can outlast every
+# marker-only pass, since only the net at the marker is ripped up and it
+# takes the same track again. The last passes rip up the nets near the
+# markers as well.
+foreach {size offset cost} $eco_route_near_passes {
+    lappend passes [list $size $offset 8 $cost [expr {2 * $cost}] [expr {8 * $cost}] 0.95 2 0]
+}
+
+# A pass can stop with DRT-1231 (a pin without access point) on a net that
+# no change touched, where a worker's edge separates the net's via on the
+# pin from the pin's access points. The workers of that batch keep their
+# wiring, the net is listed in eco_no_access_nets.txt, and the next pass,
+# on other worker edges, goes on. Later runs of the stage destroy its
+# wiring before routing.
+proc no_access_nets {block output} {
+    set names {}
+    foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+        if {[regexp {^PIN/(.*)$} $pin_name -> port]} {
+            set term [$block findBTerm $port]
+        } else {
+            set term [$block findITerm $pin_name]
+        }
+        if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+            lappend names [[$term getNet] getName]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# The stage is clean when its last pass ran to the end with no marker. A
+# second detailed_route in the same session kept the wiring of the nets at
+# markers although it had been destroyed, so there is one round. A stop in
+# the first pass leaves nets partly wired, and the stage then fails.
+detailed_route -single_step_dr -verbose 1 -output_drc $build/reports/eco_drc.rpt
+set complete 0
+foreach step $passes {
+    if {$complete && [detailed_route_num_drvs] == 0} break
+    utl::teeStringBegin
+    set failed [catch {drt::step_dr {*}$step} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        set names [no_access_nets $chip $output]
+        if {![llength $names]} { error $message }
+        set channel [open $no_access_file a]
+        puts $channel [join $names \n]
+        close $channel
+        puts "eco: pass [join $step] stopped with DRT-1231 on [join $names]"
+        if {$step eq [lindex $passes 0]} break
+        set complete 0
+    } else {
+        set complete 1
+        puts "eco: [detailed_route_num_drvs] markers after pass [join $step]"
+    }
+}
+drt::step_end
+set markers [expr {$complete ? [detailed_route_num_drvs] : max(1, [detailed_route_num_drvs])}]
+
 filler_placement $route_fill_cells
 global_connect
 check_supplies
 check_placement -verbose
+
+# The database is written ahead of extraction, which would drop the
+# router's patches. A database with markers is kept under another name, so
+# that make never takes it for a finished stage.
+if {$markers > 0} {
+    write_db $build/5_2_eco_drc.odb
+} else {
+    write_db $build/5_2_eco.odb
+    file delete -force $no_access_file
+}
 
 # ----------------------------------------------------------------------------
 # Extraction and reports
@@ -42,13 +424,17 @@ foreach corner {ss ff} {
 report_stage eco
 report_long_paths eco 200
 
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations  [sta::max_capacitance_violation_count]
 set channel [open $build/reports/eco.metrics a]
-puts $channel [format "%-16s %s" drc_markers $markers]
+foreach {name value} [list eco_added $added eco_moved $moved eco_vt_swaps $swapped eco_removed $removed \
+                          eco_nets $rerouted slew_violations $slew_violations cap_violations $cap_violations \
+                          drc_markers $markers] {
+    puts $channel [format "%-16s %s" $name $value]
+    puts [format "metric %-16s %s" $name $value]
+}
 close $channel
-puts "metric drc_markers      $markers"
 
 if {$markers > 0} {
-    write_db $build/5_2_eco_drc.odb
     error "eco: $markers DRC markers left by the detailed router, see $build/reports/eco_drc.rpt"
 }
-write_db $build/5_2_eco.odb
