@@ -102,3 +102,51 @@ equiv passed. routing failed on the markers::
 
 clocks did not finish and drc was not run. The stage therefore stays off
 (``eco_repair 0``), and the tile's hand-off remains ``tile_full_3``.
+
+5. The Stage in the Flow (tile_full_4)
+======================================
+
+The cause of the stuck markers was read from the marker spots. Each lay
+beside a power via stack, where a signal via or wire sat one track off the
+stack's landing pad, and two of the three nets had been rerouted only
+because a cell on them had changed Vt. The stage now gives such nets their
+wiring back from the starting database, so 326 nets are routed again
+instead of 676, and its last passes rip up the nets near each marker as
+well as the marker's own.
+
+``make tile-eco FLOW_THREADS=4`` was run with the scripts of e8803cf on a
+copy of the build folder of ``tile_full_3``. Only the ECO stage ran, since
+the stamps of the earlier stages matched. It took 38.6 minutes and peaked
+at 14.3 GB. The first detailed-route pass left 1,048 markers, the
+marker-only passes 2 (M2 spacing, stuck for seven passes), and the first
+pass with rip-up near the markers none. Finish and views followed, and the
+result is ``tile_full_4``.
+
+.. table:: tile_full_4 against tile_full_3 (sign-off figures)
+
+   ===========================  ==============  ==============
+   Figure                       tile_full_3     tile_full_4
+   ===========================  ==============  ==============
+   Setup, func, SS (ps)         -20.6           +3.0
+   Hold, func, FF (ps)          +5.9            +9.4
+   Slew misses                  2               0
+   Route markers                0               0
+   Cells                        36,968          37,023
+   SLVT share                   3.8%            4.2%
+   Power (mW)                   7.126           7.132
+   IR drop, worst rail          0.684%          0.684%
+   Verdict                      SIGNOFF OPEN    SIGNOFF PASS
+   ===========================  ==============  ==============
+
+The whole sign-off run
+(``signoff run signoff/ledger_tile.toml -j 4 --out build/signoff/ledger_tile_full_4``)
+ended in::
+
+   SIGNOFF PASS ledger_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The DRC deck found no marker outside the rules that stock blocks break too
+(14,212 markers there). The tile's LEF is byte-identical to that of
+``tile_full_3``. The stage was run once in the flow, so its repeatability
+has not been shown, and its peak memory exceeded the 10 GB that was aimed
+at, because after a DRT-1231 stop in the first marker-only pass the router
+held 12 to 14 GB.

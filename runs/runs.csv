@@ -68,3 +68,10 @@ top_full_1,908aa84,top,global_route,-209.0,-18148.3,-66.2,0,n/a,6090.4,43454
 top_full_1_repair,908aa84,top,global_route,-34.9,-234.0,-4.5,0,n/a,6462.2,45010
 top_full_1,908aa84,top,detailed_route,-36.2,-182.3,-62.5,0,454,6462.2,45010
 top_full_1_finish,908aa84,top,finish,-139.2,-503.4,-64.7,0,454,6462.2,45010
+tile_full_4_eco,e8803cf,tile,eco,4.5,0.0,9.4,0,0,5131.5,37023
+top_full_2,dd6bf26,top,place,64.8,0.0,10.0,n/a,n/a,5633.0,38835
+top_full_2,dd6bf26,top,cts,3.2,0.0,9.5,n/a,n/a,5868.6,41231
+top_full_2,dd6bf26,top,global_route,-174.1,-9808.7,-56.4,0,n/a,5868.6,41231
+top_full_2_repair,dd6bf26,top,global_route,-21.4,-32.2,0.7,0,n/a,6162.9,42597
+top_full_2,dd6bf26,top,detailed_route,-14.5,-27.2,0.7,0,0,6162.9,42597
+top_full_2_finish,dd6bf26,top,finish,-57.7,-662.9,-63.7,0,0,6162.9,42597

@@ -7,11 +7,12 @@ at the slow corner (SS, 0.63 V, 100 C) in two levels: twelve copies of one harde
 contexts, a node tester and a separating-axis tester) and a top level (`ledger_bvh`) with four SRAM banks, the query
 queue, the 128-bit ingress and 64-bit egress AXI4-Stream ports and the control.
 
-![The top of run top_full_1 after detailed route: two rows of six tiles around the spine with the SRAM row, M6 straps shown](runs/2026-12-22_top_full_1.png)
+![The top of run top_full_2 after detailed route: two rows of six tiles around the spine with the SRAM row, M6 straps and supply nets shown](runs/2026-12-23_top_full_2.png)
 
 ## Status
 
-The design is **not signed off**. No level has a SIGNOFF PASS yet.
+The tile is **signed off**: its run tile_full_4 (commit e8803cf) ends in SIGNOFF PASS with 28 checks passed. The top
+is **not signed off**.
 
 RTL freeze is declared at commit ec4c3d8. The RTL has not changed since. A later RTL change needs a reason from a
 run report, a review finding or a failing test, given in its commit message.
@@ -23,30 +24,37 @@ Closed:
 - RTL of both levels at full size: twelve tiles of three threads, four banks of two `fakeram7_256x256`, the
   `fakeram7_64x256` query queue, 128-bit ingress and 64-bit egress
 - top and tile testbenches from the specification, with coverage and mutants in CI
-- the tile from an empty build to GDS and hand-off views, and its whole sign-off run (tile_full_3, commit 908aa84):
-  SIGNOFF OPEN, 26 checks pass, among them DRC, LVS, routing, IR drop, power, clocks, hold, equivalence and gate-level simulation
+- the tile: SIGNOFF PASS on tile_full_4, which is tile_full_3 (908aa84, built from an empty folder to GDS) taken
+  through the ECO stage by `make tile-eco` with the scripts of e8803cf, in a copy of the build folder (148 Vt swaps,
+  55 hold buffers, 0 route markers), then finish and views. Sign-off wrote to `build/signoff/ledger_tile_full_4`.
+  Setup at SS +3.0 ps, hold at FF
+  +9.4 ps, DRC, LVS, routing, IR drop, power, clocks, equivalence, RTL comparison and gate-level simulation pass
+  (`runs/2026-12-22_tile_eco.rst`)
 - the project's own checks on the finished tile: floorplan and scan targets, and the scan shift through all 8 chains
-- continuous integration: `make ci` in a clean clone of 08ad86e with an empty HOME passed 17 steps of 17 in about
-  13 minutes on 15 cores, among them coverage and mutants at both levels
+- the top (top_full_2, flow of dd6bf26) from synthesis to GDS and views in one make run of 2 hours 46 minutes:
+  global route without overflow, detailed route to 0 violations, and the scan shift through all 12 top and 96 tile
+  chains on the final netlists (`runs/2026-12-23_top_full_2.rst`)
+- the top's rtl check, which fails no longer since synthesis keeps the RTL's register names, and the GDS stream, which
+  now places the mirrored tiles where the database has them
+- continuous integration: `.ci/run` in a clean clone of e8803cf with an empty HOME passed 17 steps of 17 in 14
+  minutes on 15 cores (beside a sign-off run), among them coverage and mutants at both levels
 
 Open:
 
-- tile setup at SS: -20.6 ps on 12 endpoints (the separating-axis tester's start-cycle operand path) and -19.9 ps
-  on the scan outputs in the functional mode, and 2 pins at 321.4 ps against the 320 ps slew limit, each listed in
-  `signoff/pending`. The ECO stage on the routed database, which is to repair them, is not yet working
-  (`eco_repair = 0`)
-- the top level (top_full_1): placed, clock tree built and globally routed with no overflow, but its detailed route
-  ends with 454 violations, every one at the north tile row's edge, where the spine's M5 straps leave no pin-access
-  gap. That database was finished and streamed by hand to give a first whole sign-off run and flat timing
-  (`runs/2026-12-22_top_signoff.rst`): setup at SS -139.2 ps on the top, -470.2 ps flat, hold at FF -64.7 ps at the
-  tile pins, and the 12 tiles not at their places in the GDS (lvs). The next top run starts from the floorplan with
-  the straps ended short of the tile rows, on the final tile views
-- the top's rtl check on the global-routed netlist: 444 of 4,738 registers and 73 of 15,097 macro inputs differ
-  from the RTL, cause not established (equivalence with the synthesized netlist and the gate-level bench pass)
-- flat timing across the hierarchy fails in every mode and corner, and the top's scan shift simulation has not been
-  run on its final netlist (its chains trace as specified)
-- `make signoff` has not yet been run end to end in one invocation; both levels were rebuilt from empty build
-  folders by the make targets it calls
+- top timing: extracted setup at SS -57.7 ps and hold at FF -83.3 ps (sign-off), flat timing -167.3 ps setup and
+  -96.9 ps hold. The cause is the tile clock pins, reached by 70 to 170 um of wire on M2 to M4 with up to 405.7 ps of
+  slew at FF. The flow now gives each tile pin a buffer of its own, which has not yet run in a full flow
+- top slew: 650 pins over 320 ps at SS, worst 687.3 ps, on trunk nets that the router left on M2 to M4 over up to
+  260 um (M7 carries 0.05% of its capacity)
+- the top's whole sign-off run on top_full_2 (`runs/2026-12-23_top_full_2.rst`, section 7): 21 checks pass, among
+  them DRC, IR drop, power, crossings, equivalence, gate-level simulation and macros; rtl and lvs pass every item
+  and failed only on pending rows that are now removed; slack, electrical and clocks fail as listed in
+  `signoff/pending` (clock slew 99.9 ps at TT and port skew 121.8 ps at the tile reset register
+  `tile_rst_n_q[6]`); routing and levels had not reported when this was written
+- the top was built and signed off against the views of tile_full_3, not of tile_full_4. Its next run takes the
+  views of tile_full_4
+- `make signoff` has not yet been run end to end in one invocation; both levels were built by the make targets it
+  calls
 
 ## Targets and measured results
 
@@ -56,21 +64,21 @@ figure is an estimate.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Node-test loop | 1 cycle | 1 (`node_loop_cycles`) | tile_full_3, 908aa84 | met |
+| Node-test loop | 1 cycle | 1 (`node_loop_cycles`) | tile_full_4, e8803cf | met |
 | Fetch round trip | at most 8 cycles | 4 (`fetch_round_trip_cycles`) | top bench, ec4c3d8 | met |
 | Sustained bank words | at least 3.0 a cycle | 3.357 (`bank_words_per_cycle`, 3 threads a tile) | top bench, ec4c3d8 | met |
-| Tile setup at SS, 1.25 ns | no negative slack | -20.6 ps, 12 of 8,098 endpoints; outputs -19.9 ps | tile_full_3, 908aa84 | open |
-| Tile hold at FF | no negative slack | +5.9 ps | tile_full_3, 908aa84 | met |
-| Top setup and hold | no negative slack | -139.2 ps setup at SS and -64.7 ps hold at FF, extracted, on a route with 454 violations; flat timing -470.2 ps setup, -92.1 ps hold | top_full_1, 908aa84 (runs/2026-12-22_top_signoff.rst) | open |
+| Tile setup at SS, 1.25 ns | no negative slack | +3.0 ps (sign-off, func) | tile_full_4, e8803cf | met |
+| Tile hold at FF | no negative slack | +9.4 ps (sign-off, func) | tile_full_4, e8803cf | met |
+| Top setup and hold | no negative slack | -57.7 ps setup at SS (33 endpoints) and -83.3 ps hold at FF (182 endpoints), sign-off; flat timing -167.3 ps setup, -96.9 ps hold | top_full_2, dd6bf26 (runs/2026-12-23_top_full_2.rst) | open |
 | Tile utilization | 58% | 58.42% placed | tile_full_3, 908aa84 | met |
-| Channels between tiles | at most 10 um | 5.292 um | doc/floorplan_top.rst | met |
-| Uncertainty, derates, port delays | 40/75 ps setup, 8 ps hold, 5%, 1.0 ns in, 1.25 ns out | in the SDC of each mode; the sign-off sdc check passes on the tile | tile_full_3 | met |
-| SLVT share | at most 32% per level | tile 3.6%, top 0.0% placed | tile_full_3, top_full_1 | met |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.657% VDD, 0.684% VSS; top not run | tile_full_3, top_full_1 | tile met |
-| Scan chains | 8 per tile, 12 at the top, at most 600 flops | tile 8 of 501 to 502, shift passes on the final netlist | tile_full_3 | met at the tile |
+| Channels between tiles | at most 10 um | 5.292 um | top_full_2, dd6bf26 | met |
+| Uncertainty, derates, port delays | 40/75 ps setup, 8 ps hold, 5%, 1.0 ns in, 1.25 ns out | in the SDC of each mode; the sign-off sdc check passes on the tile | tile_full_4 | met |
+| SLVT share | at most 32% per level | tile 4.2%, top 0.6% | tile_full_4, top_full_2 | met |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.684% (worst rail); top 1.88% VDD, 1.92% VSS, with ideal supplies on the M9 pins | tile_full_4, top_full_2 | met |
+| Scan chains | 8 per tile, 12 at the top, at most 600 flops | tile 8 of 501 to 502, top 12 of 310 to 444; shift passes on the final netlists | tile_full_3, top_full_2 | met |
 | Coverage | 90% of lines and branches | tile 99.4% and 99.2%, top 99.8% and 99.5% | ec4c3d8 | met |
 | Mutants | 85% of all, 70% in control logic | tile 28 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (survivors in runs/2026-12-22_mutants.rst) | ec4c3d8 | met |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF OPEN (26 checks pass; slack and electrical open, each miss in `signoff/pending`); top: whole run on the hand-finished database still running at this commit: 20 checks passed, rtl open, lvs, slack, electrical and clocks failed; routing, DRC, IR drop and levels not yet reported | tile_full_3, top_full_1 | open |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top not signed off: 21 checks pass, slack, electrical and clocks fail, routing and levels not yet reported | tile_full_4, top_full_2 | tile met, top open |
 
 ## Documents
 
