@@ -413,7 +413,8 @@ inputs need only the macro's hold time of about 50 ps in buffers. An SRAM
 pin hung directly on a register leaf net loaded that net through a long
 wire to 360 ps of slew and clocked the SRAM 160 ps after its input
 registers. The tree is estimated with the RC of M5, and the global router
-keeps clock nets on M4 to M7.
+keeps clock nets between buffers on M4 to M7. A leaf net, which reaches a
+register or macro clock pin, takes the signal range of M2 to M7.
 
 A register placed apart from its cluster hangs at the end of a long leaf
 wire. The tile reset registers, which stand beside their tiles, were up to

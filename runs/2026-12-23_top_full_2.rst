@@ -144,8 +144,13 @@ before sign-off, and the global-route repair leaves clock nets alone. For
 the next run each tile clock pin gets a buffer of its own, 1 um inside the
 core below the pin (``buffer_tile_clocks`` in the top's clock settings).
 On this run's tree it brought the estimated slew at the tile pins to
-about 22 ps. Why the tile clock nets were routed on M2 to M4 is not yet
-known. No ECO was run on this database.
+about 22 ps. The global-route guides of these nets, which carry the CLOCK
+type, lie on M1 to M5 (19 M2 guides on the net to tiles 0 and 1). The
+global router gives its clock layer range (M4 to M7 here) only to clock
+nets that reach no sink, and a net that ends on the tile clock pins is a
+leaf net that takes the signal range. With a buffer at each tile pin the
+long wire becomes a net between two buffers. No ECO was run on this
+database.
 
 6. Project Checks
 =================
