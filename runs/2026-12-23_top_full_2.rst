@@ -189,7 +189,7 @@ at tiles whose clock pin has the slow edge of section 5.
 
 ``signoff run signoff/ledger_bvh.toml -j 8`` started at 03:20 on the
 finished database, with the views of ``tile_full_3`` in
-``build/ledger_bvh/tile``. The checks that had reported at 05:11 were::
+``build/ledger_bvh/tile``. Its checks reported as follows::
 
    PASS  lock, design, bench, coverage, size, structure, equiv, gatesim, placement, mutants,
          power, crossings, parasitics, corners, grid, exceptions, constrained, sdc, drc, ir, macros
@@ -215,17 +215,29 @@ markers there). Static IR drop, with ideal supplies on the 114 M9 pin
 shapes of each rail, was 1.88% on VDD and 1.92% on VSS against the top's
 2%.
 
+The run ended at 05:26 with routing (6 of 6 items) passing, the levels
+check open on the tile's run, and no recorded figures to compare::
+
+   PASS  routing      6 of 6 items passed, 7108 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail ledger_tile: build/signoff/ledger_tile/report.json says OPEN
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ledger_bvh: run once with --record, and commit it
+   figures: ... die_area_um2=2.7596e+05 core_area_um2=1.6159e+05 cell_area_um2=5752.8 wire_length_um=2.5836e+06 power_mw=197.67 period_ns=1.25 setup_slack_ns=-0.05774
+   SIGNOFF FAIL ledger_bvh (not signed off): 23 passed; failed: rtl, lvs, clocks, record; open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The top's figures were not recorded from this run, which fails slack,
+electrical and clocks; a pending row says so.
+
 The clock slew at the tile reset registers fell from 160.9 ps (15 pins)
 to 99.9 ps (8 pins), and the leaf-split buffer clocks ``tile_rst_n_q[6]``
 122 ps after the mean of the port registers, which the clocks check now
-fails. The routing check was still running when this record was written,
-and the levels check had not reported. The levels check reads the tile's
-run in ``build/signoff/ledger_tile``, which is that of ``tile_full_3``.
+fails. The levels check read the tile's run in ``build/signoff/ledger_tile``,
+which was that of ``tile_full_3``.
 
 8. Not Run
 ==========
 
-No ECO was run on the top. The routing and levels checks had not reported
-at the time of writing. ``make signoff`` was not run as one invocation.
+No ECO was run on the top. ``make signoff`` was not run as one invocation.
 The top's next run takes the views of ``tile_full_4``, the buffers at the
 tile clock pins, and a remedy for the long trunk nets on M2 to M4.

@@ -46,11 +46,12 @@ Open:
   slew at FF. The flow now gives each tile pin a buffer of its own, which has not yet run in a full flow
 - top slew: 650 pins over 320 ps at SS, worst 687.3 ps, on trunk nets that the router left on M2 to M4 over up to
   260 um (M7 carries 0.05% of its capacity)
-- the top's whole sign-off run on top_full_2 (`runs/2026-12-23_top_full_2.rst`, section 7): 21 checks pass, among
-  them DRC, IR drop, power, crossings, equivalence, gate-level simulation and macros; rtl and lvs pass every item
-  and failed only on pending rows that are now removed; slack, electrical and clocks fail as listed in
-  `signoff/pending` (clock slew 99.9 ps at TT and port skew 121.8 ps at the tile reset register
-  `tile_rst_n_q[6]`); routing and levels had not reported when this was written
+- the top's whole sign-off run on top_full_2 ends in SIGNOFF FAIL (`runs/2026-12-23_top_full_2.rst`, section 7):
+  23 checks pass, among them DRC, routing, IR drop, power, crossings, equivalence, gate-level simulation and macros;
+  rtl and lvs pass every item and failed only on pending rows that are now removed; slack, electrical and clocks
+  miss as listed in `signoff/pending` (clock slew 99.9 ps at TT and port skew 121.8 ps at the tile reset register
+  `tile_rst_n_q[6]`); levels is open because the top read the views and run of tile_full_3; the top's figures are
+  not yet recorded in `runs/signoff.csv`
 - the top was built and signed off against the views of tile_full_3, not of tile_full_4. Its next run takes the
   views of tile_full_4
 - `make signoff` has not yet been run end to end in one invocation; both levels were built by the make targets it
@@ -78,7 +79,7 @@ figure is an estimate.
 | Scan chains | 8 per tile, 12 at the top, at most 600 flops | tile 8 of 501 to 502, top 12 of 310 to 444; shift passes on the final netlists | tile_full_3, top_full_2 | met |
 | Coverage | 90% of lines and branches | tile 99.4% and 99.2%, top 99.8% and 99.5% | ec4c3d8 | met |
 | Mutants | 85% of all, 70% in control logic | tile 28 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (survivors in runs/2026-12-22_mutants.rst) | ec4c3d8 | met |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top not signed off: 21 checks pass, slack, electrical and clocks fail, routing and levels not yet reported | tile_full_4, top_full_2 | tile met, top open |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top SIGNOFF FAIL: 23 checks pass, slack, electrical and clocks miss, levels open, each in `signoff/pending` | tile_full_4, top_full_2 | tile met, top open |
 
 ## Documents
 
