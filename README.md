@@ -26,7 +26,8 @@ Closed:
 - top and tile testbenches from the specification, with coverage and mutants in CI
 - the tile: SIGNOFF PASS on tile_full_4, which is tile_full_3 (908aa84, built from an empty folder to GDS) taken
   through the ECO stage by `make tile-eco` with the scripts of e8803cf, in a copy of the build folder (148 Vt swaps,
-  55 hold buffers, 0 route markers), then finish and views. Sign-off wrote to `build/signoff/ledger_tile_full_4`.
+  55 hold buffers, 0 route markers), then finish and views. A second whole run with `--record` (SIGNOFF PASS, 27 checks and the record written) put
+  the tile's figures in `runs/signoff.csv`.
   Setup at SS +3.0 ps, hold at FF
   +9.4 ps, DRC, LVS, routing, IR drop, power, clocks, equivalence, RTL comparison and gate-level simulation pass
   (`runs/2026-12-22_tile_eco.rst`)
