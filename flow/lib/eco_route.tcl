@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_route.tcl: repair, legalization and detailed route of the ECO
+# eco_route.tcl: repair, legalization and global route of the ECO
 # ----------------------------------------------------------------------------
 
 source flow/lib/common.tcl
@@ -322,133 +322,19 @@ puts "eco: [llength $unrouted] signal nets without wiring go to the router"
 report_stage eco_repair
 
 # ----------------------------------------------------------------------------
-# Detailed route of the changed nets
+# Hand-over to the detailed route
 # ----------------------------------------------------------------------------
 
-# The stock schedule starts with three passes over the whole tile, which
-# keep every routed net and take about a quarter of an hour each here. One
-# pass with large workers routes the nets without wires, and the later
-# passes visit only the workers that hold markers. The costs change from
-# pass to pass, since a pass with the same costs and no progress turns into
-# one over stubborn tiles, which held up to 19 GB. Arguments of step_dr:
-# size, offset, maze iterations, DRC, marker and fixed-shape costs, marker
-# decay, ripup mode (3 keeps routed nets, 0 rips up at markers), follow
-# guides.
-# Worker size, offset and DRC cost of each pass after the first
-# (eco_route_passes), and of the last passes (eco_route_near_passes); a
-# block may set its own.
-if {![info exists eco_route_passes]} {
-    set eco_route_passes {
-        15 -4   16    7 -2   24    9 -5   32    7  0   48
-        11 -3   64    9 -1   96    7 -4  128   13 -6  192
-    }
-}
-if {![info exists eco_route_near_passes]} {
-    set eco_route_near_passes {
-         9 -3  256   13 -6  384   17 -2  512
-    }
-}
-set passes [list {21 0 3 8 0 8 0.95 3 1}]
-foreach {size offset cost} $eco_route_passes {
-    lappend passes [list $size $offset 8 $cost [expr {2 * $cost}] [expr {8 * $cost}] 0.95 0 0]
-}
-
-# A marker between a rerouted net and a power via stack can outlast every
-# marker-only pass, since only the net at the marker is ripped up and it
-# takes the same track again. The last passes rip up the nets near the
-# markers as well.
-foreach {size offset cost} $eco_route_near_passes {
-    lappend passes [list $size $offset 8 $cost [expr {2 * $cost}] [expr {8 * $cost}] 0.95 2 0]
-}
-
-# A pass can stop with DRT-1231 (a pin without access point) on a net that
-# no change touched, where a worker's edge separates the net's via on the
-# pin from the pin's access points. The workers of that batch keep their
-# wiring, the net is listed in eco_no_access_nets.txt, and the next pass,
-# on other worker edges, goes on. Later runs of the stage destroy its
-# wiring before routing.
-proc no_access_nets {block output} {
-    set names {}
-    foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-        if {[regexp {^PIN/(.*)$} $pin_name -> port]} {
-            set term [$block findBTerm $port]
-        } else {
-            set term [$block findITerm $pin_name]
-        }
-        if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-            lappend names [[$term getNet] getName]
-        }
-    }
-    return [lsort -unique $names]
-}
-
-# The stage is clean when its last pass ran to the end with no marker. A
-# second detailed_route in the same session kept the wiring of the nets at
-# markers although it had been destroyed, so there is one round. A stop in
-# the first pass leaves nets partly wired, and the stage then fails.
-detailed_route -single_step_dr -verbose 1 -output_drc $build/reports/eco_drc.rpt
-set complete 0
-foreach step $passes {
-    if {$complete && [detailed_route_num_drvs] == 0} break
-    utl::teeStringBegin
-    set failed [catch {drt::step_dr {*}$step} message]
-    set output [utl::teeStringEnd]
-    if {$failed} {
-        set names [no_access_nets $chip $output]
-        if {![llength $names]} { error $message }
-        set channel [open $no_access_file a]
-        puts $channel [join $names \n]
-        close $channel
-        puts "eco: pass [join $step] stopped with DRT-1231 on [join $names]"
-        if {$step eq [lindex $passes 0]} break
-        set complete 0
-    } else {
-        set complete 1
-        puts "eco: [detailed_route_num_drvs] markers after pass [join $step]"
-    }
-}
-drt::step_end
-set markers [expr {$complete ? [detailed_route_num_drvs] : max(1, [detailed_route_num_drvs])}]
-
-filler_placement $route_fill_cells
-global_connect
-check_supplies
-check_placement -verbose
-
-# The database is written ahead of extraction, which would drop the
-# router's patches. A database with markers is kept under another name, so
-# that make never takes it for a finished stage.
-if {$markers > 0} {
-    write_db $build/5_2_eco_drc.odb
-} else {
-    write_db $build/5_2_eco.odb
-    file delete -force $no_access_file
-}
-
-# ----------------------------------------------------------------------------
-# Extraction and reports
-# ----------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_2_eco.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $build/5_2_eco.spef
-}
-report_stage eco
-report_long_paths eco 200
-
-set slew_violations [sta::max_slew_violation_count]
-set cap_violations  [sta::max_capacitance_violation_count]
-set channel [open $build/reports/eco.metrics a]
+# The detailed route runs in a session of its own (eco_drt.tcl), which reads
+# this database with its guides and carries neither the timing graph, the
+# parasitics of both corners nor the resizer. In top_full_3 the router held
+# 9.6 GB before its first pass in this session against 3.8 GB in the route
+# stage, and the stage was stopped for lack of memory at 49 GB.
+file delete -force $build/5_2_eco_repaired.odb
+set channel [open $build/reports/eco_repair.metrics w]
 foreach {name value} [list eco_added $added eco_moved $moved eco_vt_swaps $swapped eco_removed $removed \
-                          eco_nets $rerouted slew_violations $slew_violations cap_violations $cap_violations \
-                          drc_markers $markers] {
+                          eco_nets $rerouted eco_unrouted [llength $unrouted]] {
     puts $channel [format "%-16s %s" $name $value]
-    puts [format "metric %-16s %s" $name $value]
 }
 close $channel
-
-if {$markers > 0} {
-    error "eco: $markers DRC markers left by the detailed router, see $build/reports/eco_drc.rpt"
-}
+write_db $build/5_2_eco_repaired.odb

@@ -33,6 +33,11 @@ export BLOCK FLOW_THREADS
 
 # Tool output goes to the stage log, and its tail is shown when a stage fails.
 OPENROAD := openroad -no_init -exit -threads $(FLOW_THREADS)
+# glibc gives each router thread a heap arena of its own, and what one pass
+# frees stays in those arenas: in top_full_3 the ECO's router held 38 GB
+# after its second pass against 29 GB after its first. The ECO's detailed
+# route runs with this many arenas. The setting changes no result.
+ECO_MALLOC_ARENAS ?= 4
 YOSYS    := TMPDIR=/tmp yosys -q
 
 # ----------------------------------------------------------------------------
@@ -48,7 +53,8 @@ inputs.cts       := flow/lib/common.tcl flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl 
                     $(BUILD)/3_place.odb
 inputs.grt       := flow/lib/common.tcl flow/lib/grt.tcl $(BUILD)/4_cts.odb
 inputs.route     := flow/lib/common.tcl flow/lib/route.tcl $(BUILD)/5_1_grt.odb
-inputs.eco       := flow/lib/common.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl $(BUILD)/5_route.odb
+inputs.eco       := flow/lib/common.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_drt.tcl \
+                    flow/lib/eco_fix.tcl flow/lib/eco_recheck.tcl $(BUILD)/5_route.odb
 inputs.finish    := flow/lib/common.tcl flow/lib/finish.tcl $(BUILD)/5_2_eco.odb
 inputs.views     := flow/lib/views.tcl flow/lib/stream.py $(wildcard $(BLOCK_DIR)/abstract.tcl) \
                     $(BUILD)/6_final.odb
@@ -104,6 +110,22 @@ $(BUILD)/5_2_eco.odb: $(BUILD)/eco.stamp
 	if [ -f $(BUILD)/5_2_eco_placed.odb ]; then \
 	    $(OPENROAD) -log $(BUILD)/logs/eco_route.log flow/lib/eco_route.tcl > /dev/null \
 	        || { tail -n 20 $(BUILD)/logs/eco_route.log; exit 1; }; \
+	    MALLOC_ARENA_MAX=$(ECO_MALLOC_ARENAS) \
+	    $(OPENROAD) -log $(BUILD)/logs/eco_drt.log flow/lib/eco_drt.tcl > /dev/null \
+	        || [ -f $(BUILD)/5_2_eco_drc.odb ] \
+	        || { tail -n 20 $(BUILD)/logs/eco_drt.log; exit 1; }; \
+	    if [ -f $(BUILD)/5_2_eco_drc.odb ]; then \
+	        tail -n 3 $(BUILD)/logs/eco_drt.log; \
+	        MALLOC_ARENA_MAX=$(ECO_MALLOC_ARENAS) \
+	        $(OPENROAD) -log $(BUILD)/logs/eco_fix.log flow/lib/eco_fix.tcl > /dev/null \
+	            || [ -f $(BUILD)/5_2_eco_drc.odb ] \
+	            || { tail -n 20 $(BUILD)/logs/eco_fix.log; exit 1; }; \
+	    fi; \
+	    if [ -f $(BUILD)/5_2_eco_drc.odb ]; then \
+	        tail -n 3 $(BUILD)/logs/eco_fix.log; \
+	        $(OPENROAD) -log $(BUILD)/logs/eco_recheck.log flow/lib/eco_recheck.tcl > /dev/null \
+	            || { tail -n 20 $(BUILD)/logs/eco_recheck.log; exit 1; }; \
+	    fi; \
 	fi
 
 $(BUILD)/6_final.odb: $(BUILD)/finish.stamp

@@ -1,0 +1,239 @@
+# ----------------------------------------------------------------------------
+# eco_drt.tcl: detailed route, fill and extraction of the ECO
+# ----------------------------------------------------------------------------
+
+# The first session routes the database of eco_route.tcl. When it ends with
+# markers, eco_fix.tcl runs this script again on the database it left.
+
+source flow/lib/common.tcl
+
+# eco_fix.tcl sets eco_fix and sources this script for a second session on
+# the database that the first one left with markers (see "Open nets" below).
+if {![info exists eco_fix]} { set eco_fix 0 }
+
+set ::clock_tree_built 1
+if {$eco_fix} {
+    load_stage $build/5_2_eco_drc.odb
+} else {
+    load_stage $build/5_2_eco_repaired.odb
+}
+set_propagated_clock [all_clocks]
+set chip [ord::get_db_block]
+if {$eco_fix} {
+    file copy -force $build/reports/eco_drc.rpt $build/reports/eco_drc_before_fix.rpt
+}
+file delete -force $build/reports/eco_drc.rpt
+set no_access_file $build/eco_no_access_nets.txt
+
+# Counts of the repair, from eco_route.tcl.
+set repair_metrics {}
+set channel [open $build/reports/eco_repair.metrics r]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+(\S+)$} $line -> name value]} { lappend repair_metrics $name $value }
+}
+close $channel
+foreach name {eco_added eco_moved eco_vt_swaps eco_removed eco_nets} {
+    if {![dict exists $repair_metrics $name]} {
+        error "eco: $name missing from $build/reports/eco_repair.metrics"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ----------------------------------------------------------------------------
+
+# The stock schedule starts with three passes over the whole tile, which
+# keep every routed net and take about a quarter of an hour each here. One
+# pass with large workers routes the nets without wires, and the later
+# passes visit only the workers that hold markers. The costs change from
+# pass to pass, since a pass with the same costs and no progress turns into
+# one over stubborn tiles, which held up to 19 GB. Arguments of step_dr:
+# size, offset, maze iterations, DRC, marker and fixed-shape costs, marker
+# decay, ripup mode (3 keeps routed nets, 0 rips up at markers), follow
+# guides.
+# Worker size, offset and DRC cost of each pass after the first
+# (eco_route_passes), and of the last passes (eco_route_near_passes); a
+# block may set its own.
+if {![info exists eco_route_passes]} {
+    set eco_route_passes {
+        15 -4   16    7 -2   24    9 -5   32    7  0   48
+        11 -3   64    9 -1   96    7 -4  128   13 -6  192
+    }
+}
+if {![info exists eco_route_near_passes]} {
+    set eco_route_near_passes {
+         9 -3  256   13 -6  384   17 -2  512
+    }
+}
+# ----------------------------------------------------------------------------
+# Open nets (second session only)
+# ----------------------------------------------------------------------------
+
+# In top_full_3 three scan-enable nets of 52 to 79 pins, which the repair had
+# sent to the router whole, stayed open after every pass: the router's
+# connectivity check left "Recheck" markers on their pieces, and a pass
+# that rips up only the net at a marker, or the nets near it, routes the
+# same piece again. The second session gives each such net back the wiring
+# it had in the routed database, where it was connected and clean, provided
+# that its pins are the same and none of its cells moved. Shapes that now
+# clash with the wiring of the ECO are then ordinary markers between two
+# nets, which the passes below repair where they are. A net whose pins
+# changed keeps no wiring and is routed again by the first pass.
+set fix_restored 0
+set fix_unrouted 0
+if {$eco_fix} {
+    remove_fillers
+    set open_nets {}
+    set channel [open $build/reports/eco_drc_before_fix.rpt r]
+    set type ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^violation type: (\S+)} $line -> type]} continue
+        if {$type eq "Recheck" && [regexp {srcs: net:(\S+)} $line -> name]} {
+            lappend open_nets $name
+        }
+    }
+    close $channel
+    set open_nets [lsort -unique $open_nets]
+    if {![llength $open_nets]} {
+        error "eco: no open net among the markers of the first session, see $build/reports/eco_drc_before_fix.rpt"
+    }
+    set routed_db [odb::dbDatabase_create]
+    odb::read_db $routed_db $build/5_route.odb
+    set routed [[$routed_db getChip] getBlock]
+    proc pin_places {net} {
+        set places {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend places [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] { lappend places [list PIN [$bterm getName]] }
+        return [lsort $places]
+    }
+    foreach name $open_nets {
+        set net [$chip findNet $name]
+        set original [$routed findNet $name]
+        if {$net eq "NULL"} { error "eco: open net $name not found" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {$original ne "NULL" && [$original getWire] ne "NULL"
+            && [pin_places $net] eq [pin_places $original]} {
+            [odb::dbWire_create $net] append [$original getWire]
+            incr fix_restored
+            puts "eco: open net $name gets its wiring of the routed database back"
+        } else {
+            incr fix_unrouted
+            puts "eco: open net $name has other pins than in the routed database and is routed again"
+        }
+    }
+    odb::dbDatabase_destroy $routed_db
+}
+
+# A marker pass starts from the markers that the router already knows, and
+# a new session knows none: in the second session a first marker pass ended
+# at once with 0 markers and so proved nothing. Both sessions therefore
+# start with a pass over the whole block, which routes the nets without
+# wiring and checks every worker's region.
+set passes [list {21 0 3 8 0 8 0.95 3 1}]
+foreach {size offset cost} $eco_route_passes {
+    lappend passes [list $size $offset 8 $cost [expr {2 * $cost}] [expr {8 * $cost}] 0.95 0 0]
+}
+
+# A marker between a rerouted net and a power via stack can outlast every
+# marker-only pass, since only the net at the marker is ripped up and it
+# takes the same track again. The last passes rip up the nets near the
+# markers as well.
+foreach {size offset cost} $eco_route_near_passes {
+    lappend passes [list $size $offset 8 $cost [expr {2 * $cost}] [expr {8 * $cost}] 0.95 2 0]
+}
+
+# A pass can stop with DRT-1231 (a pin without access point) on a net that
+# no change touched, where a worker's edge separates the net's via on the
+# pin from the pin's access points. The workers of that batch keep their
+# wiring, the net is listed in eco_no_access_nets.txt, and the next pass,
+# on other worker edges, goes on. Later runs of the stage destroy its
+# wiring before routing.
+proc no_access_nets {block output} {
+    set names {}
+    foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+        if {[regexp {^PIN/(.*)$} $pin_name -> port]} {
+            set term [$block findBTerm $port]
+        } else {
+            set term [$block findITerm $pin_name]
+        }
+        if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+            lappend names [[$term getNet] getName]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# The stage is clean when its last pass ran to the end with no marker. A
+# second detailed_route in the same session kept the wiring of the nets at
+# markers although it had been destroyed, so there is one round. A stop in
+# the first pass leaves nets partly wired, and the stage then fails.
+detailed_route -single_step_dr -verbose 1 -output_drc $build/reports/eco_drc.rpt
+set complete 0
+foreach step $passes {
+    if {$complete && [detailed_route_num_drvs] == 0} break
+    utl::teeStringBegin
+    set failed [catch {drt::step_dr {*}$step} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        set names [no_access_nets $chip $output]
+        if {![llength $names]} { error $message }
+        set channel [open $no_access_file a]
+        puts $channel [join $names \n]
+        close $channel
+        puts "eco: pass [join $step] stopped with DRT-1231 on [join $names]"
+        if {$step eq [lindex $passes 0]} break
+        set complete 0
+    } else {
+        set complete 1
+        puts "eco: [detailed_route_num_drvs] markers after pass [join $step]"
+    }
+}
+drt::step_end
+set markers [expr {$complete ? [detailed_route_num_drvs] : max(1, [detailed_route_num_drvs])}]
+
+filler_placement $route_fill_cells
+global_connect
+check_supplies
+check_placement -verbose
+
+# The database is written ahead of extraction, which would drop the
+# router's patches. A database with markers is kept under another name, so
+# that make never takes it for a finished stage.
+if {$markers > 0} {
+    write_db $build/5_2_eco_drc.odb
+} else {
+    write_db $build/5_2_eco.odb
+    file delete -force $no_access_file
+}
+
+# ----------------------------------------------------------------------------
+# Extraction and reports
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_2_eco.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/5_2_eco.spef
+}
+report_stage eco
+report_long_paths eco 200
+
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations  [sta::max_capacitance_violation_count]
+set channel [open $build/reports/eco.metrics a]
+foreach {name value} [concat [dict filter $repair_metrics key eco_added eco_moved eco_vt_swaps eco_removed eco_nets] \
+                          [list slew_violations $slew_violations cap_violations $cap_violations \
+                          drc_markers $markers eco_fix $eco_fix eco_fix_restored $fix_restored \
+                          eco_fix_unrouted $fix_unrouted]] {
+    puts $channel [format "%-16s %s" $name $value]
+    puts [format "metric %-16s %s" $name $value]
+}
+close $channel
+
+if {$markers > 0} {
+    error "eco: $markers DRC markers left by the detailed router, see $build/reports/eco_drc.rpt"
+}
