@@ -569,12 +569,36 @@ SLVT, remaining setup, hold (to 6 ps, with a 10 ps margin) and slew are
 repaired with new cells, only new and changed cells are legalized, and the
 changed nets are routed again with the stage's own detailed-route schedule.
 
-In top_full_3 the stage did not finish. Its repair swapped 3,155 drivers to
-SLVT for the 300 ps slew target, added 483 cells and sent 2,220 nets to the
-router; the router stopped on DRT-1231 in its third pass and was then
-killed for lack of memory at 49 GB (runs/2026-12-23_top_full_3.rst, section
-5). At the top's size the stage needs a smaller change set and a first pass
-that fits in memory; neither has been tried yet.
+In top_full_3 the stage first did not finish: its repair swapped 3,155
+drivers to SLVT for the 300 ps slew target, added 483 cells and sent 2,220
+nets to the router, and the router, in the same session as the timing
+graph and the resizer, was killed for lack of memory at 49 GB
+(runs/2026-12-23_top_full_3.rst, section 5).
+
+Since commit f1c6001 the stage runs in sessions. ``eco_route.tcl`` ends
+after the incremental global route and writes ``5_2_eco_repaired.odb``;
+``eco_drt.tcl`` routes it in a session without the timing graph, the
+parasitics and the resizer, with glibc held to four heap arenas
+(``ECO_MALLOC_ARENAS``). When markers are left, ``eco_fix.tcl`` runs a
+second router session that gives nets at Recheck markers their wiring of
+the routed database back (when their pins are unchanged) and starts with a
+pass over the whole block, since a marker pass in a new session knows no
+markers. When only Recheck markers are left after that,
+``eco_recheck.tcl`` runs the router's rule check over the whole block and
+takes the database as the stage result only if no marker lies within
+1 um of a Recheck marker. A Recheck marker is the router's note that its
+connectivity check trimmed a redundant piece of a net without checking the
+rules again; in top_full_3 three scan-enable nets reached SDFHx1 SE pins at
+both ends of the pin's own M2 bar, and the trimmed end came back after
+every pass. Markers elsewhere in that whole-block check are listed, not
+judged; the sign-off command's routing check judges the layout.
+
+Run again this way, the stage peaked at 40.9 GB, left 9 Recheck markers
+and none of the rule check's near them, and took the extracted top from
+-69.2 to -38.1 ps setup, -58.9 to -9.9 ps hold and 106 to 16 slew pins
+(runs/2026-12-23_top_full_3.rst, section 7). Its sessions take about two
+hours at the top: repair 5 minutes, first router session 50 minutes,
+second 45 minutes, rule check 6 minutes.
 
 14. Hand-off Views
 ==================

@@ -175,9 +175,179 @@ The run used ``--only`` on a database before the ECO, so it is no sign-off.
 The pending row on port skew stays until a whole run on a final database
 passes that item.
 
-7. Not Run
-==========
+7. ECO Stage Run Again
+======================
 
-Finish, views, a whole sign-off run, flat timing, the top scan shift and
-the floorplan check were not run on this run. Only section 6 holds figures
-from the sign-off command, on a partial run.
+The ECO stage was run again from the routed database of section 4 with the
+flow of commit f1c6001 (``make top-views FLOW_THREADS=8 TILE_STAGE=6_final``,
+which found every earlier stage up to date). That flow splits the stage into
+sessions:
+
+- ``eco.tcl`` extracts the routed top (the ``eco_start`` figures of section
+  4, unchanged);
+- ``eco_route.tcl`` repairs and globally routes the changes, as before, and
+  writes ``5_2_eco_repaired.odb``;
+- ``eco_drt.tcl`` routes that database in a session of its own, without the
+  timing graph, both corners' parasitics and the resizer, with
+  ``MALLOC_ARENA_MAX=4``;
+- ``eco_fix.tcl`` runs when markers are left, and ``eco_recheck.tcl`` when
+  only Recheck markers are left after that.
+
+The repair printed the same counts as in section 5, with one more net
+routed again (``net43599``, listed by the stopped attempt for DRT-1231)::
+
+   eco: 3155 drivers of slow nets swapped to SLVT
+   eco: 483 cells added, 5 resized or moved, 3324 Vt swaps, 0 removed
+   eco: 1068 nets routed again: 919 changed, 1301 over new cells, 1 without pin access before
+   eco: 2221 signal nets without wiring go to the router
+
+The first router session (12:42 to 13:32) peaked at 40.5 GB resident,
+against 49 GB when the stage was killed in section 5::
+
+   eco: 5251 markers after pass 21 0 3 8 0 8 0.95 3 1
+   eco: 59 markers after pass 15 -4 8 16 32 128 0.95 0 0
+   eco: 12 markers after pass 7 -2 8 24 48 192 0.95 0 0
+   (12 markers after each of the 8 passes that followed)
+
+All 12 were Recheck markers on three scan-enable nets of 52 to 79 pins
+(``net43599``, ``net43575``, ``net43604``). The router's connectivity check
+leaves such a marker where it trims a redundant piece of a net. At
+``net43599`` the net reached the SE pin of
+``u_parser.write_data_q[43]_reg`` at both ends of the pin's own M2 bar
+(SDFHx1 has one), and the trimmed end came back after every pass. A first
+try of the second session began with a marker pass, which ended at once
+with 0 markers, since a new session knows no markers; it was stopped
+before it wrote anything, and the second session now begins with a pass
+over the whole block. The second session (13:42 to 14:27, peak 40.9 GB)
+gave the three nets their wiring of the routed database back::
+
+   eco: 170 markers after pass 21 0 3 8 0 8 0.95 3 1
+   eco: 21 markers after pass 15 -4 8 16 32 128 0.95 0 0
+   eco: 9 markers after pass 17 -2 8 512 1024 4096 0.95 2 0   (last pass)
+
+It left 9 Recheck markers on ``net43599`` (3) and ``net43604`` (6). The
+last step ran the router's rule check over the whole block (6 minutes,
+25.6 GB)::
+
+   eco: net43599, 3 Recheck markers within 197.031 171.795 199.059 173.854
+   eco: net43604, 6 Recheck markers within 216.401 264.086 219.399 266.133
+   eco: the rule check found 0 markers near the Recheck markers and 762 elsewhere
+
+so the second session's database became the stage result. The 762
+markers elsewhere (489 Lef58EolKeepOut, 109 Metal Spacing, 76
+Lef58SpacingEndOfLine, 67 Corner Spacing, 21 Min Width) are not judged by
+the stage; the sign-off command's routing check, which leaves out the bare
+check's false markers at its tiles' edges, judges the layout (section 9).
+A check of two 6 um boxes found the same Corner Spacing marker at
+(195.498, 174.281) on M3 in the routed database before the ECO, which the
+router had reported clean; a 2 um box around that marker found nothing. The
+step was seen to fail on a bad input: with one Recheck marker written on
+``net12693`` at a marker of the whole-block check, it stopped with "the
+rule check found 5 markers near the Recheck markers".
+
+The stage's extracted figures (flow's own, SS setup, FF hold)::
+
+   setup   -38.1 ps, TNS -238.2 ps (eco_start: -69.2 ps, -1,676.0 ps)
+   hold    -9.9 ps (eco_start: -58.9 ps)
+   slew    16 pins over the limit (eco_start: 106)
+   cap     0 pins over the limit
+
+Every remaining setup miss runs from ``g_tile[0].u_tile/res_valid`` into
+the collector's capture registers (14 endpoints, 15 levels). In the worst
+path the tile's pin is clocked at 450.8 ps and its output arrives 454.3 ps
+later; the top then spends about 300 ps in wires (eight wire segments of
+19 to 55 ps between tile 0, at the left end of the upper row, and the
+collector in the spine) and
+the rest in the collector's selection logic, against a capture clock at
+711 ps. Vt swaps and buffering have taken this path as far as the ECO can;
+what is left is the structure of the result path (a 12-way selection in
+the cycle after the tile's own output logic).
+
+The stage's metrics file counts the 4,357,274 fill cells, so its
+``cell_area_um2`` (134,201.4) and ``utilization_pct`` (161.77) are not the
+logic's; the repair's own report gives 46,426 cells and 7,410.2 um2.
+
+8. Finish and Views
+===================
+
+Finish and all views (LEF, SS, TT and FF models, netlist, constraints, GDS)
+were written from the ECO's result by the same make run (15:02 to 15:10).
+The layout picture is ``runs/2026-12-23_top_full_3.png`` (made with
+``flow/lib/snapshot.tcl`` and ``flow/lib/png8.py`` from ``6_final.odb``; it
+shows the macros, the M6 straps and the tiles, not the standard cells or
+signal wiring).
+
+A ``make snapshot`` with its default tile stage, run at 15:22, rewrote the
+top's tile views from the tile's CTS database and began to rebuild the top
+from its floorplan; it was stopped at 15:43. The final database and views
+were not touched. A sign-off run begun at 15:21 was stopped, the tile's
+final views were copied back (the abstract and the three models compared
+equal to ``build/ledger_tile/views``), and the sign-off run of section 9
+was started at 15:46. The top's floorplan database in the build folder is
+now one written from the CTS tile views; the next top run starts from
+synthesis.
+
+9. Sign-off
+===========
+
+The whole sign-off run on the final database, started at 15:46::
+
+   signoff run signoff/ledger_bvh.toml -j 8
+
+ended at 17:52 with::
+
+   SIGNOFF FAIL ledger_bvh (not signed off): 25 passed; failed: clocks, levels; open: slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Its lines for the checks that did not pass (each miss also printed the
+top_full_2 pending row it fell under; shortened)::
+
+   OPEN  electrical   7 of 13 items passed, 4265 s
+           fail slew/func/SS: 16 pins over; worst place33563/A 0.5094 ns (at most 0.32), place33427/A 0.4873 ns
+           fail slew/func/TT: 10 pins over; worst place33563/A 0.4542 ns (at most 0.32)
+           fail slew/func/FF: 7 pins over; worst place33563/A 0.4277 ns (at most 0.32)
+           (shift mode: the same)
+   OPEN  slack        39 of 42 items passed, 4270 s
+           fail setup/func/SS: -0.038144 ns (at least 0), g_tile[0].u_tile/res_valid to u_collector.capture_tag_q[1]_reg/D; 14 of 25138 endpoints miss, by 0.2382 ns in all
+           fail hold/func/FF: -0.001697 ns (at least 0), scan_tile_in[42] to g_tile[5].u_tile/scan_in[2]; 1 of 25119 endpoints miss
+           fail hold/shift/FF: -0.001697 ns (at least 0), scan_tile_in[42] to g_tile[5].u_tile/scan_in[2]; 1 of 25106 endpoints miss
+   FAIL  clocks       14 of 17 items passed, 5534 s
+           fail pending/port_skew/*: nothing fails under the pending row ledger_bvh:clocks:port_skew/*: remove the row
+           fail slew/func/TT: 63.838 ps (at most 60), tile_rst_n_q[8]_reg/CLK; 4 of 5079 pins over
+           fail slew/shift/TT: the same
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/ledger_tile: nothing fails under the pending row ledger_bvh:levels:ledger_tile: remove the row
+   OPEN  record       0 of 1 items passed, 0 s
+
+Passed, among others: lvs (7 of 7), drc (3 of 3), routing (6 of 6, the
+router's checker afresh over the whole layout), grid, ir (VDD 1.74%, VSS
+1.79% against 2%), power (205.6 mW, 156.3 mW of it in the macros), macros,
+crossings, equiv, gatesim, placement, parasitics, corners, sdc,
+constrained, exceptions, structure, size, rtl, mutants, coverage, bench,
+design, lock and goals. Hold at SS is +24.9 ps and at TT +14.9 ps; port
+skew 18.0 ps.
+
+The two rows that nothing failed under (port skew, and the tile views of
+tile_full_3) are removed from ``signoff/pending``, and the other top rows
+now give the figures above. With them removed, every miss of this run is on
+the pending list; the run itself was judged with the old list and so ends
+in FAIL.
+
+The top's own scan-shift script passed on the final netlists
+(``make scan-shift BLOCK=ledger_bvh CHECK_TILE_STAGE=6_final
+CHECK_TOP_STAGE=6_final CHECK_THREADS=4``)::
+
+   PASS top_trace    12 of 12 chains traced, lengths 310 to 444 (limit 600), 5056 of 5056 scan flops
+   PASS tile_trace   96 of 96 tile chains traced through 12 tiles, tile lengths 501 to 502, 4009 of 4009 tile scan flops
+   PASS top_shift    12 of 12 chains shift as traced, lengths 310 to 444, 4 inverted
+   PASS tile_shift   96 of 96 chains shift as traced, lengths 501 to 502, 84 inverted
+
+10. Not Run
+===========
+
+- Flat timing across the hierarchy: started beside the sign-off run and
+  stopped when the machine's free memory fell to 6 GB; no figure.
+- The floorplan check on this run's final database.
+- ``--record``: the run has misses, so the top's figures are not in
+  ``runs/signoff.csv``.
+- The tile with the split ECO scripts of f1c6001: not rebuilt, so the tile's
+  signed-off figures are those of the earlier scripts.

@@ -80,3 +80,4 @@ top_full_3,1a5660c,top,cts,16.2,0.0,9.9,n/a,n/a,5850.2,40977
 top_full_3,1a5660c,top,global_route,-184.6,-10308.4,-26.8,0,n/a,5850.2,40977
 top_full_3_repair,1a5660c,top,global_route,-21.6,-40.2,-5.5,0,n/a,7374.9,45943
 top_full_3_extracted,1a5660c,top,detailed_route,-69.2,-1676.0,-58.9,0,0,7374.9,45943
+top_full_3_eco,f1c6001,top,eco,-38.1,-238.2,-9.9,0,9,7410.2,46426

@@ -7,7 +7,7 @@ at the slow corner (SS, 0.63 V, 100 C) in two levels: twelve copies of one harde
 contexts, a node tester and a separating-axis tester) and a top level (`ledger_bvh`) with four SRAM banks, the query
 queue, the 128-bit ingress and 64-bit egress AXI4-Stream ports and the control.
 
-![The top of run top_full_2 after detailed route: two rows of six tiles around the spine with the SRAM row, M6 straps and supply nets shown](runs/2026-12-23_top_full_2.png)
+![The top of run top_full_3 after its ECO and finish: two rows of six tiles around the spine with the SRAM row and the M6 straps shown](runs/2026-12-23_top_full_3.png)
 
 ## Status
 
@@ -32,6 +32,10 @@ Closed:
   +9.4 ps, DRC, LVS, routing, IR drop, power, clocks, equivalence, RTL comparison and gate-level simulation pass
   (`runs/2026-12-22_tile_eco.rst`)
 - the project's own checks on the finished tile: floorplan and scan targets, and the scan shift through all 8 chains
+- the top on tile_full_4's views (top_full_3, flows of 1a5660c and, from its ECO on, f1c6001) from synthesis to
+  GDS and views; DRC, LVS, routing, IR drop (1.79% worst rail), power (205.6 mW), macros, port skew and the tile
+  views pass in its sign-off run, and the scan shift passes through all 12 top and 96 tile chains on its final
+  netlists (`runs/2026-12-23_top_full_3.rst`)
 - the top (top_full_2, flow of dd6bf26) from synthesis to GDS and views in one make run of 2 hours 46 minutes:
   global route without overflow, detailed route to 0 violations, and the scan shift through all 12 top and 96 tile
   chains on the final netlists (`runs/2026-12-23_top_full_2.rst`)
@@ -45,27 +49,24 @@ Closed:
 
 Open:
 
-- top run top_full_3 (flow of 1a5660c, tile_full_4's views) stopped in its ECO stage: the detailed router was killed
-  for lack of memory at 49 GB after a DRT-1231 stop, so it has no final database, views or sign-off run
-  (`runs/2026-12-23_top_full_3.rst`). On its routed database before the ECO, a partial sign-off run (`--only
-  slack,clocks,electrical`, no sign-off) read setup -69.2 ps at SS (52 endpoints, tile 0's result into the
-  collector), hold -58.9 ps at FF (100 endpoints), 106 pins over the slew limit at SS (top_full_2: 650), clock-pin
-  slew 63.8 ps at TT on 4 tile reset registers (limit 60), and port skew passing. Tile clock pins
-  now have their own buffers (about 20 ps of estimated slew, against up to 281 ps), long wires are buffered before
-  the global-route repair, and far registers share leaf buffers fed from the tree's upper nets. Still open there: the
-  ECO stage at the top's size (its 300 ps slew target swapped 3,155 drivers and sent 2,220 nets to the router), the
-  tile result path into the collector, and `tile_rst_n_q[4]` and `[5]`, clocked 80 to 120 ps after the mean core
-  register on placement parasitics
-- top timing on the last signed-off run (top_full_2): setup at SS -57.7 ps and hold at FF -83.3 ps, flat timing
-  -167.3 ps setup and -96.9 ps hold; 650 pins over the slew limit
-- the top's whole sign-off run on top_full_2 ends in SIGNOFF FAIL (`runs/2026-12-23_top_full_2.rst`, section 7):
-  23 checks pass, among them DRC, routing, IR drop, power, crossings, equivalence, gate-level simulation and macros;
-  rtl and lvs pass every item and failed only on pending rows that are now removed; slack, electrical and clocks
-  miss as listed in `signoff/pending` (clock slew 99.9 ps at TT and port skew 121.8 ps at the tile reset register
-  `tile_rst_n_q[6]`); levels is open because the top read the views and run of tile_full_3; the top's figures are
-  not yet recorded in `runs/signoff.csv`
-- the top's last signed-off run (top_full_2) was built on the views of tile_full_3; top_full_3 took those of
-  tile_full_4 but has not reached sign-off
+- the top's whole sign-off run on top_full_3 (flow of f1c6001, tile_full_4's views) ends in SIGNOFF FAIL with 25 checks passed; it failed clocks and levels only on two pending rows that
+  nothing failed under any more (port skew and the tile views), which are now removed, so every remaining miss is
+  pending
+  (`runs/2026-12-23_top_full_3.rst`, section 9). DRC, LVS, IR drop, power, crossings, equivalence, gate-level
+  simulation, macros and port skew pass. Still missing, each in `signoff/pending`: setup at SS -38.1 ps on 14
+  endpoints, all on the result path from tile 0 into the collector (15 levels, about 300 ps of wire); hold at FF
+  -1.7 ps on one tile scan input; 16 pins over the 320 ps slew limit at SS (worst 509.4 ps); clock-pin slew 63.8 ps
+  at TT on 4 tile reset registers (limit 60). The setup path is now a matter of the result path's structure, not
+  of the ECO; the clock slew of the tile reset registers needs a change in the clock tree step
+- the top's ECO stage needs about two hours and peaks at 41 GB in each of its two router sessions; it accepted 9
+  Recheck markers (trimmed loops through SE-pin M2 bars) after the router's rule check of the whole block found no
+  marker near them. That rule check lists 762 markers elsewhere, which the stage does not judge; the sign-off
+  routing check does
+- the tile's ECO stage scripts were split into sessions (f1c6001) after tile_clean; the tile has not been rebuilt
+  with them, so its signed-off run is that of the earlier scripts
+- flat timing across the hierarchy was not run on top_full_3 (started beside the sign-off run and stopped when
+  memory ran short); its last figures are those of top_full_2. The top's signed-off figures are not yet in
+  `runs/signoff.csv` (`--record` waits for a run with nothing but pending misses)
 - `make signoff` has not yet been run end to end in one invocation; both levels were built by the make targets it
   calls, and only the tile has been rebuilt and signed off from a clean clone
 
@@ -82,16 +83,16 @@ figure is an estimate.
 | Sustained bank words | at least 3.0 a cycle | 3.357 (`bank_words_per_cycle`, 3 threads a tile) | top bench, ec4c3d8 | met |
 | Tile setup at SS, 1.25 ns | no negative slack | +3.0 ps (sign-off, func) | tile_full_4, e8803cf | met |
 | Tile hold at FF | no negative slack | +9.4 ps (sign-off, func) | tile_full_4, e8803cf | met |
-| Top setup and hold | no negative slack | -57.7 ps setup at SS (33 endpoints) and -83.3 ps hold at FF (182 endpoints), sign-off; flat timing -167.3 ps setup, -96.9 ps hold | top_full_2, dd6bf26 (runs/2026-12-23_top_full_2.rst) | open |
+| Top setup and hold | no negative slack | -38.1 ps setup at SS (14 endpoints) and -1.7 ps hold at FF (1 endpoint), sign-off; flat timing not run on this run (top_full_2: -167.3 ps setup, -96.9 ps hold) | top_full_3, f1c6001 (runs/2026-12-23_top_full_3.rst) | open |
 | Tile utilization | 58% | 58.42% placed | tile_full_3, 908aa84 | met |
 | Channels between tiles | at most 10 um | 5.292 um | top_full_2, dd6bf26 | met |
 | Uncertainty, derates, port delays | 40/75 ps setup, 8 ps hold, 5%, 1.0 ns in, 1.25 ns out | in the SDC of each mode; the sign-off sdc check passes on the tile | tile_full_4 | met |
-| SLVT share | at most 32% per level | tile 4.2%, top 0.6% | tile_full_4, top_full_2 | met |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.684% (worst rail); top 1.88% VDD, 1.92% VSS, with ideal supplies on the M9 pins | tile_full_4, top_full_2 | met |
-| Scan chains | 8 per tile, 12 at the top, at most 600 flops | tile 8 of 501 to 502, top 12 of 310 to 444; shift passes on the final netlists | tile_full_3, top_full_2 | met |
+| SLVT share | at most 32% per level | tile 4.2%, top 7.7% | tile_full_4, top_full_3 | met |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.684% (worst rail); top 1.74% VDD, 1.79% VSS, with ideal supplies on the M9 pins | tile_full_4, top_full_3 | met |
+| Scan chains | 8 per tile, 12 at the top, at most 600 flops | tile 8 of 501 to 502, top 12 of 310 to 444; shift passes on the final netlists | tile_full_3, top_full_3 | met |
 | Coverage | 90% of lines and branches | tile 99.4% and 99.2%, top 99.8% and 99.5% | ec4c3d8 | met |
 | Mutants | 85% of all, 70% in control logic | tile 28 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (survivors in runs/2026-12-22_mutants.rst) | ec4c3d8 | met |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top SIGNOFF FAIL: 23 checks pass, slack, electrical and clocks miss, levels open, each in `signoff/pending` | tile_full_4, top_full_2 | tile met, top open |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top SIGNOFF FAIL: 25 checks pass, slack, electrical and clocks miss (each in `signoff/pending`), two stale pending rows removed | tile_full_4, top_full_3 | tile met, top open |
 
 ## Documents
 
