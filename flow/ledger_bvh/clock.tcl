@@ -101,8 +101,10 @@ proc balance_tiles {} {
 # They are therefore grouped: registers on the same upper net within
 # clock_leaf_group_um of a group's first register share one leaf buffer at
 # the group's centre. A register behind a clock gate keeps the gate and is
-# split halfway.
-set clock_leaf_span_um  40
+# split halfway. In top_full_3, tile_rst_n_q[8], 31 um from its leaf buffer
+# by place, still had 63.8 ps of clock slew at TT at the end of its branch,
+# so the span is 25 um.
+set clock_leaf_span_um  25
 set clock_leaf_group_um 20
 
 proc split_long_leaves {} {

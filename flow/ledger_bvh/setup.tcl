@@ -174,12 +174,18 @@ set eco_repair           1
 # Flat timing reads hold inside a tile 4 to 6 ps worse than the tile alone,
 # and the top keeps the same margin on its own paths.
 set eco_hold_target_ps   6
-set eco_hold_margin_ps   10
+# In top_full_3 a tile scan input repaired to +10.0 ps read -9.9 ps after its
+# nets were routed, so hold is repaired to twice the tile's margin.
+set eco_hold_margin_ps   20
 # Vt swaps take setup to this margin, and hold buffers may not take it
 # below: the tile's figure, where extraction read a new net 23 ps slower
 # than its global-route estimate.
 set eco_setup_margin_ps  25
 # Drivers of nets slower than this are swapped to SLVT (Liberty limit 320).
 set eco_slew_target_ps   300
+# In top_full_3 the ECO's repair_design buffered long nets with 21 BUFx2,
+# and 10 of their nets read 363 to 509 ps once routed and extracted (limit
+# 320), among the 16 pins over the limit at sign-off.
+set eco_repair_dont_use  {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}
 # The ECO routes with the detailed-route schedule of flow/lib/eco_route.tcl,
 # as the tile does.

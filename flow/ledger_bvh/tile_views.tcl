@@ -64,7 +64,8 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 set model $views/ledger_tile_$view.lib
-write_timing_model -library_name ledger_tile_$view -cell_name ledger_tile $model
+source flow/lib/timing_model.tcl
+write_block_model ledger_tile_$view ledger_tile $model
 
 # Before the tile's tree is built, its clock gates drive their registers
 # unbuffered, and the model's clock tree path of about 1 ns would be taken

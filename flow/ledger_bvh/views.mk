@@ -27,6 +27,7 @@ $(TILE_VIEWS)/ledger_tile.lef: build/ledger_tile/views/ledger_tile.gds
 else
 # The abstract is written last, so that it exists only with both models.
 $(TILE_VIEWS)/ledger_tile.lef: $(TILE_ODB) flow/ledger_bvh/tile_views.tcl flow/ledger_tile/setup.tcl flow/ledger_tile/abstract.tcl \
+                               flow/lib/timing_model.tcl flow/lib/model_tables.py \
                                constraints/ledger_tile_func.sdc
 	mkdir -p build/ledger_bvh/logs
 	for view in ss tt ff lef; do \

@@ -119,7 +119,17 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_target_ps} {
     repair_timing -hold -setup_margin $eco_setup_margin_ps -hold_margin $eco_hold_margin_ps \
         -max_buffer_percent 5
 }
+
+# A block may bar small buffers from the slew repair (eco_repair_dont_use),
+# since the resizer judges the nets that it buffers on global-route
+# estimates, which read low where long wires run side by side.
+if {[info exists eco_repair_dont_use]} {
+    set_dont_use [get_lib_cells $eco_repair_dont_use]
+}
 repair_design
+if {[info exists eco_repair_dont_use]} {
+    unset_dont_use [get_lib_cells $eco_repair_dont_use]
+}
 
 # ----------------------------------------------------------------------------
 # Legalization

@@ -45,8 +45,9 @@ foreach path $abc_libs {
 
 # The clock-gate wrapper is read as a black box, so that every instance keeps
 # the type name that the techmap file replaces. Other modules are uniquified
-# by read_slang.
-set slang_args [list --top $design_top --keep-hierarchy --blackboxed-module ledger_clock_gate]
+# by read_slang. Assertions are left out, since they would stay in the
+# netlist as cells.
+set slang_args [list --top $design_top --keep-hierarchy --blackboxed-module ledger_clock_gate --ignore-assertions]
 foreach module $synth_blackboxes {
     lappend slang_args --blackboxed-module $module
 }

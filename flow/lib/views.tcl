@@ -167,5 +167,6 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${design_top}_$view -cell_name $design_top $views/${design_top}_$view.lib
+source flow/lib/timing_model.tcl
+write_block_model ${design_top}_$view $design_top $views/${design_top}_$view.lib
 file copy -force $build/6_final.spef $views/${design_top}_$view.spef

@@ -84,20 +84,28 @@ module ledger_collector
     end
   end
 
+  // ready_q is one-hot and goes only to a tile whose offer was seen, and an
+  // offer is held until it is taken. The capture therefore selects on ready_q
+  // alone, as an AND-OR, so that res_valid of a far tile reaches no capture
+  // enable.
   always_comb begin
-    taken       = 1'b0;
     taken_tag   = '0;
     taken_hit   = 1'b0;
     taken_tri   = '0;
     taken_words = '0;
     for (int tile = 0; tile < TILES; tile++) begin
-      if (ready_q[tile] && res_valid[tile]) begin
-        taken       = 1'b1;
-        taken_tag   = res_tag[tile*TAG_BITS +: TAG_BITS];
-        taken_hit   = res_hit[tile];
-        taken_tri   = res_tri[tile*ADDR_BITS +: ADDR_BITS];
-        taken_words = res_words[tile*WORDS_BITS +: WORDS_BITS];
-      end
+      taken_tag   |= {TAG_BITS{ready_q[tile]}} & res_tag[tile*TAG_BITS +: TAG_BITS];
+      taken_hit   |= ready_q[tile] & res_hit[tile];
+      taken_tri   |= {ADDR_BITS{ready_q[tile]}} & res_tri[tile*ADDR_BITS +: ADDR_BITS];
+      taken_words |= {WORDS_BITS{ready_q[tile]}} & res_words[tile*WORDS_BITS +: WORDS_BITS];
+    end
+  end
+
+  assign taken = ready_q != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((ready_q & ~res_valid) == '0);
     end
   end
 
