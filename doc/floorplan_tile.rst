@@ -301,6 +301,19 @@ has only its own corner loaded, from the functional SDC without
 ``set_driving_cell``, because the top drives every tile input through
 cells of its own.
 
+The model's setup and hold checks at the inputs depend on the transition
+with which the top drives each pin. OpenSTA's ``write_timing_model`` gives
+each check as one value at the SDC's input transition, so the model is
+written at seven transitions (5, 10, 20, 40, 80, 160 and 320 ps) and the
+values are joined into one table per check over the constrained pin's
+transition. Every input carries a ``max_transition`` of 320 ps, the last
+index of the tables and the standard cells' own limit, so that the top's
+repair and sign-off hold each tile input inside the table. At SS the setup
+check of ``rsp_data[766]`` rises from -60.3 ps at 5 ps to -15.2 ps at
+320 ps, and its hold check falls from 125.3 to 80.3 ps (rising data). A
+single value at no transition had let the top pass a response input that
+flat timing failed by 191.3 ps (run top_full_3).
+
 .. table:: Hand-off views of ledger_tile
 
    ===========================  ================================================

@@ -632,7 +632,9 @@ The tile stays an empty cell as well until its routed views are copied
 beside its abstract (``make top-tile-views TILE_STAGE=6_final``), after
 which the GDS merges the tile's layout. The timing models are written
 without the driving cell of the constraints, because the top's integrator
-drives every input through cells of its own.
+drives every input through cells of its own. As the tile's, each input
+check is a table over the input transition from 5 to 320 ps, and every
+input carries a ``max_transition`` of 320 ps.
 
 15. Open Items
 ==============

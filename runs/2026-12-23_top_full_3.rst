@@ -341,11 +341,47 @@ CHECK_TOP_STAGE=6_final CHECK_THREADS=4``)::
    PASS top_shift    12 of 12 chains shift as traced, lengths 310 to 444, 4 inverted
    PASS tile_shift   96 of 96 chains shift as traced, lengths 501 to 502, 84 inverted
 
-10. Not Run
+10. Flat Timing
+===============
+
+Flat timing was run afterwards on its own (``make flat-timing
+CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final CHECK_THREADS=2``, 12
+minutes). It read both levels' final netlists and the flow's SPEF of each,
+the tile's under each of its 12 paths::
+
+   FLAT-TIMING FAIL func  ff  setup WNS     144.0 ps  TNS         0.0 ps  hold WNS     -5.2 ps  TNS     -15.1 ps
+   FLAT-TIMING FAIL func  ss  setup WNS    -191.3 ps  TNS     -2916.2 ps  hold WNS     24.4 ps  TNS       0.0 ps
+   FLAT-TIMING FAIL shift ff  setup WNS     564.9 ps  TNS         0.0 ps  hold WNS     -5.2 ps  TNS     -15.1 ps
+   FLAT-TIMING PASS shift ss  setup WNS     233.1 ps  TNS         0.0 ps  hold WNS     24.4 ps  TNS       0.0 ps
+
+The worst setup path runs from ``g_bank[3].u_bank.response_q[43]_reg``
+into ``g_tile[0].u_tile/buffer_word[43]_reg`` through the tile pin
+``rsp_data[766]``, which the sign-off run passed with +15.9 ps. Its top net
+(``net35530``, 100 fF, four tiles) has 8.6 kOhm of wire between its driver
+and tile 0, an Elmore delay of 476 ps in the top's SPEF. Flat timing reads
+437.6 ps of wire and a transition of 1,311.4 ps at the tile's input buffer,
+which then takes 213.2 ps::
+
+   place35530/Y (BUFx6f_ASAP7_75t_SL)          slew    40.6  delay  57.9  1199.1
+   g_tile[0].u_tile/input2709/A (BUFx4)        slew 1311.4  delay 437.6  1636.7
+   g_tile[0].u_tile/input2709/Y (BUFx4)        slew    75.3  delay 213.2  1849.9
+   ...
+   slack (VIOLATED)                                                       -191.3
+
+The tile's timing model gave each input check as one value, written at no
+input transition, and no ``max_transition`` on its pins, so neither the
+top's repair nor the sign-off run saw the slow edge (the sign-off slew
+check reads limits from Liberty). A model written at 80 and 320 ps of
+transition gave the setup check of this pin as -41.1 and -15.2 ps, against
+-61.7 ps at none. The views of commit ffbaae0 write the model at seven
+transitions and join the checks into tables, with a ``max_transition`` of
+320 ps on every input (doc/floorplan_tile.rst, section 11). The hold misses
+at FF are tile scan inputs fed from ``scan_tile_in`` (worst
+``g_tile[5].u_tile/u_node_loop.response_q[224]_reg/SI``, -5.2 ps).
+
+11. Not Run
 ===========
 
-- Flat timing across the hierarchy: started beside the sign-off run and
-  stopped when the machine's free memory fell to 6 GB; no figure.
 - The floorplan check on this run's final database.
 - ``--record``: the run has misses, so the top's figures are not in
   ``runs/signoff.csv``.

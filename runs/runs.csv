@@ -81,3 +81,6 @@ top_full_3,1a5660c,top,global_route,-184.6,-10308.4,-26.8,0,n/a,5850.2,40977
 top_full_3_repair,1a5660c,top,global_route,-21.6,-40.2,-5.5,0,n/a,7374.9,45943
 top_full_3_extracted,1a5660c,top,detailed_route,-69.2,-1676.0,-58.9,0,0,7374.9,45943
 top_full_3_eco,f1c6001,top,eco,-38.1,-238.2,-9.9,0,9,7410.2,46426
+tile_clean_2,ffbaae0,tile,signoff,3.0,0.0,9.4,0,0,5100.5,37023
+top_full_4,ffbaae0,top,cts,3.0,0.0,10.0,n/a,n/a,6472.7,45339
+top_full_4_repair,ffbaae0,top,global_route,-15.5,-37.9,10.0,0,n/a,7181.4,47843

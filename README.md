@@ -14,8 +14,10 @@ queue, the 128-bit ingress and 64-bit egress AXI4-Stream ports and the control.
 The tile is **signed off**: its run tile_full_4 (commit e8803cf) ends in SIGNOFF PASS with 28 checks passed. The top
 is **not signed off**.
 
-RTL freeze is declared at commit ec4c3d8. The RTL has not changed since. A later RTL change needs a reason from a
-run report, a review finding or a failing test, given in its commit message.
+RTL freeze is declared at commit ec4c3d8. A later RTL change needs a reason from a run report, a review finding or a
+failing test, given in its commit message. One change has been made since: at ffbaae0 the collector selects a result
+on `ready_q` alone, because every setup miss of top_full_3's sign-off ran from a tile's `res_valid` through the old
+selection (`runs/2026-12-23_top_full_3.rst`, section 9).
 
 Closed:
 
@@ -44,8 +46,12 @@ Closed:
 - the tile rebuilt from a fresh clone of c62a5a1 (`make tile-views FLOW_THREADS=6`, run tile_clean): every stage
   figure and the abstract and timing models came out the same as tile_full_4's, and the sign-off command gave
   SIGNOFF PASS with 28 checks (`runs/2026-12-23_tile_clean.rst`). This is the tile half of `make signoff`
-- continuous integration: `.ci/run` in a clean clone of 1a5660c with an empty HOME passed 17 steps of 17 in about
-  18 minutes on 15 cores (beside a top-level flow), among them coverage and mutants at both levels
+- the tile rebuilt again from a fresh clone of ffbaae0 (run tile_clean_2, with the ECO stage split into sessions and
+  the slew-indexed timing models): the same stage figures and the same netlist, abstract, SDC and models as
+  tile_full_4, SIGNOFF PASS with 27 checks (the lock check is not applicable outside the working checkout), and the
+  scan shift and floorplan check pass (`runs/2026-12-23_tile_clean_2.rst`)
+- continuous integration: `.ci/run` in a clean clone of ffbaae0 with an empty HOME passed 17 steps of 17 in 19
+  minutes on 15 cores (beside a top-level flow), among them coverage and mutants at both levels
 
 Open:
 
@@ -62,10 +68,11 @@ Open:
   Recheck markers (trimmed loops through SE-pin M2 bars) after the router's rule check of the whole block found no
   marker near them. That rule check lists 762 markers elsewhere, which the stage does not judge; the sign-off
   routing check does
-- the tile's ECO stage scripts were split into sessions (f1c6001) after tile_clean; the tile has not been rebuilt
-  with them, so its signed-off run is that of the earlier scripts
-- flat timing across the hierarchy was not run on top_full_3 (started beside the sign-off run and stopped when
-  memory ran short); its last figures are those of top_full_2. The top's signed-off figures are not yet in
+- flat timing across the hierarchy on top_full_3 fails: setup at SS -191.3 ps (TNS -2,916.2 ps) and hold at FF
+  -5.2 ps, where the sign-off run read -38.1 ps and -1.7 ps. Its worst path enters tile 0 through a response pin
+  that the top drove with 1,311 ps of transition, which the tile's timing model, with one value per input check and
+  no input limit, did not show (`runs/2026-12-23_top_full_3.rst`, section 10). The models of ffbaae0 give each input
+  check as a table over the input transition, up to a limit of 320 ps. The top's signed-off figures are not yet in
   `runs/signoff.csv` (`--record` waits for a run with nothing but pending misses)
 - `make signoff` has not yet been run end to end in one invocation; both levels were built by the make targets it
   calls, and only the tile has been rebuilt and signed off from a clean clone
