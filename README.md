@@ -55,6 +55,11 @@ Closed:
 
 Open:
 
+- the top's run top_full_4 (flow and RTL of ffbaae0, slew-indexed tile models) is in progress: global route without
+  overflow at -15.5 ps, detailed route to 0 violations, and on its extracted routed database before the ECO -40.7 ps
+  setup at SS (4 endpoints, the response trunk from bank 3 into tile 0), -68.0 ps hold at FF and 170 slew pins, the
+  tile inputs' new 320 ps limit among them. The result path into the collector no longer appears among the worst
+  paths. Its ECO, finish, views and sign-off run are not finished (`runs/2026-12-23_top_full_4.rst`)
 - the top's whole sign-off run on top_full_3 (flow of f1c6001, tile_full_4's views) ends in SIGNOFF FAIL with 25 checks passed; it failed clocks and levels only on two pending rows that
   nothing failed under any more (port skew and the tile views), which are now removed, so every remaining miss is
   pending
@@ -88,9 +93,9 @@ figure is an estimate.
 | Node-test loop | 1 cycle | 1 (`node_loop_cycles`) | tile_full_4, e8803cf | met |
 | Fetch round trip | at most 8 cycles | 4 (`fetch_round_trip_cycles`) | top bench, ec4c3d8 | met |
 | Sustained bank words | at least 3.0 a cycle | 3.357 (`bank_words_per_cycle`, 3 threads a tile) | top bench, ec4c3d8 | met |
-| Tile setup at SS, 1.25 ns | no negative slack | +3.0 ps (sign-off, func) | tile_full_4, e8803cf | met |
-| Tile hold at FF | no negative slack | +9.4 ps (sign-off, func) | tile_full_4, e8803cf | met |
-| Top setup and hold | no negative slack | -38.1 ps setup at SS (14 endpoints) and -1.7 ps hold at FF (1 endpoint), sign-off; flat timing not run on this run (top_full_2: -167.3 ps setup, -96.9 ps hold) | top_full_3, f1c6001 (runs/2026-12-23_top_full_3.rst) | open |
+| Tile setup at SS, 1.25 ns | no negative slack | +3.0 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0 | met |
+| Tile hold at FF | no negative slack | +9.4 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0 | met |
+| Top setup and hold | no negative slack | -38.1 ps setup at SS (14 endpoints) and -1.7 ps hold at FF (1 endpoint), sign-off; flat timing -191.3 ps setup at SS and -5.2 ps hold at FF; top_full_4 before its ECO (flow's extraction): -40.7 ps setup, -68.0 ps hold | top_full_3, f1c6001 (runs/2026-12-23_top_full_3.rst); top_full_4, ffbaae0 (runs/2026-12-23_top_full_4.rst) | open |
 | Tile utilization | 58% | 58.42% placed | tile_full_3, 908aa84 | met |
 | Channels between tiles | at most 10 um | 5.292 um | top_full_2, dd6bf26 | met |
 | Uncertainty, derates, port delays | 40/75 ps setup, 8 ps hold, 5%, 1.0 ns in, 1.25 ns out | in the SDC of each mode; the sign-off sdc check passes on the tile | tile_full_4 | met |
