@@ -116,3 +116,23 @@ from ``u_dispatcher.g_lane[1].u_lane.dsp_data_q[44]_reg`` into tile 8,
 whose hold check at FF is now read from the model's table at the pin's
 transition. The slew count now includes the tile inputs, which the model
 limits to 320 ps.
+
+5. ECO Stage, First Attempt: Stopped
+====================================
+
+The first ECO, with a hold margin of 20 ps, printed::
+
+   [INFO RSZ-0051] Resized 39 instances: 0 up, 0 up match, 0 down, 39 VT    (setup +25.1 ps after the Vt swaps)
+   eco: 375 drivers of slow nets swapped to SLVT
+   [INFO RSZ-0046] Found 3795 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 290 hold buffers.
+   [INFO RSZ-0038] Inserted 68 buffers in 68 nets.
+   eco: 3889 cells added, 0 resized or moved, 414 Vt swaps, 0 removed
+   eco: 6467 nets routed again: 7403 changed, 6552 over new cells, 0 without pin access before
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The global-route stage repairs hold to a margin of 10 ps, so a 20 ps margin
+in the ECO put 3,795 endpoints under repair (267 in ``top_full_3`` at
+10 ps), and the 3,889 cells that the hold repair added overflowed the
+incremental global route. No database was written. The margin is back at
+10 ps, and the ECO was started again from the routed database.

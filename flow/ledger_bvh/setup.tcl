@@ -174,9 +174,10 @@ set eco_repair           1
 # Flat timing reads hold inside a tile 4 to 6 ps worse than the tile alone,
 # and the top keeps the same margin on its own paths.
 set eco_hold_target_ps   6
-# In top_full_3 a tile scan input repaired to +10.0 ps read -9.9 ps after its
-# nets were routed, so hold is repaired to twice the tile's margin.
-set eco_hold_margin_ps   20
+# A margin of 20 ps put 3,795 endpoints of top_full_4 under repair, since the
+# global-route stage leaves hold at +10 ps, and the 3,889 cells added then
+# overflowed the incremental global route.
+set eco_hold_margin_ps   10
 # Vt swaps take setup to this margin, and hold buffers may not take it
 # below: the tile's figure, where extraction read a new net 23 ps slower
 # than its global-route estimate.
