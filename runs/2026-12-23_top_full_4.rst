@@ -136,3 +136,32 @@ in the ECO put 3,795 endpoints under repair (267 in ``top_full_3`` at
 10 ps), and the 3,889 cells that the hold repair added overflowed the
 incremental global route. No database was written. The margin is back at
 10 ps, and the ECO was started again from the routed database.
+
+6. ECO Stage Run Again, Finish, Views
+=====================================
+
+With the hold margin at 10 ps the ECO printed::
+
+   [INFO RSZ-0046] Found 385 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 148 hold buffers.
+   [INFO RSZ-0038] Inserted 68 buffers in 68 nets.
+   eco: 767 cells added, 0 resized or moved, 414 Vt swaps, 0 removed
+   eco: 0 markers after pass 7 -2 8 24 48 192 0.95 0 0
+
+and its extracted figures (the flow's own, not sign-off's) were setup at SS
++13.5 ps (TNS 0), hold at FF -30.9 ps, 11 slew pins over the limit, 0 route
+markers, 48,610 cells and 1.3% SLVT. Finish wrote ``6_final.odb`` at 00:14.
+
+The views stage then stopped in the SS timing model: the top has
+combinational arcs from inputs to outputs, whose delays also change with the
+input transition, and ``flow/lib/model_tables.py`` stops on any difference
+outside a setup or hold check ("line 184 differs outside a check"). The
+tile has no such arcs. The top's views, its GDS and its sign-off run were
+therefore not made in this run; the joining script must also take delay
+tables over the input transition.
+
+7. Not Run
+==========
+
+- The top's views, sign-off run, flat timing, scan shift and layout picture
+  on ``top_full_4``.

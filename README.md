@@ -55,11 +55,11 @@ Closed:
 
 Open:
 
-- the top's run top_full_4 (flow and RTL of ffbaae0, slew-indexed tile models) is in progress: global route without
-  overflow at -15.5 ps, detailed route to 0 violations, and on its extracted routed database before the ECO -40.7 ps
-  setup at SS (4 endpoints, the response trunk from bank 3 into tile 0), -68.0 ps hold at FF and 170 slew pins, the
-  tile inputs' new 320 ps limit among them. The result path into the collector no longer appears among the worst
-  paths. Its ECO, finish, views and sign-off run are not finished (`runs/2026-12-23_top_full_4.rst`)
+- the top's run top_full_4 (flow and RTL of ffbaae0, ECO hold margin of e2672f8): global route without overflow at
+  -15.5 ps, detailed route and ECO to 0 markers; the ECO's extracted figures are +13.5 ps setup at SS, -30.9 ps hold
+  at FF and 11 slew pins (the flow's own, not sign-off's). Its views stopped in the SS timing model, since the top's
+  input-to-output arcs change with the input transition and the model-joining script accepts changes only in checks,
+  so the top has no views or sign-off run yet (`runs/2026-12-23_top_full_4.rst`, sections 5 to 7)
 - the top's whole sign-off run on top_full_3 (flow of f1c6001, tile_full_4's views) ends in SIGNOFF FAIL with 25 checks passed; it failed clocks and levels only on two pending rows that
   nothing failed under any more (port skew and the tile views), which are now removed, so every remaining miss is
   pending
