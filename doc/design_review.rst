@@ -85,7 +85,9 @@ in the last column. Bench runs are named as ``bench:RUN`` (top bench ``ledger_bv
        capacity and 15.5% of its M6 capacity used, and detailed route to 0 violations. top_full_3
        (runs/2026-12-23_top_full_3.rst, sections 3, 4 and 7), with 4,270 long-wire buffers: 0 overflow at 29.93% of
        M4 and 15.47% of M6, detailed route to 0 violations, and its ECO's routing left only Recheck markers with
-       no rule-check marker near them; the sign-off routing check is in section 9 of that record
+       no rule-check marker near them; the sign-off routing check is in section 9 of that record. top_full_4
+       (runs/2026-12-23_top_full_4.rst): 0 overflow at 29.22% of M4 and 20.64% of M6, detailed route and ECO to 0
+       markers; its sign-off routing check was not run, since its views were not written
    * - R12
      - The tile outline is too small for its own flip-flops.
      - high
@@ -106,7 +108,9 @@ in the last column. Bench runs are named as ``bench:RUN`` (top bench ``ledger_bv
        buffers from repair_design and 1,170 hold buffers at placement, 1,858 hold buffers after the clock tree, 848
        buffers and 233 hold buffers at global route, 42,597 cells after repair. top_full_3
        (runs/2026-12-23_top_full_3.rst): 40,977 cells after the clock tree, 45,943 after the global-route repair
-       (4,270 long-wire buffers among them) and 46,426 after its ECO (483 added)
+       (4,270 long-wire buffers among them) and 46,426 after its ECO (483 added). top_full_4
+       (runs/2026-12-23_top_full_4.rst): 45,339 cells after the clock tree, 47,843 after the global-route repair
+       and 48,610 after its ECO (767 added, 148 of them hold buffers)
    * - R15
      - The tile's M3 pins cannot be reached with the SRAMs against the tile rows.
      - medium
@@ -114,7 +118,8 @@ in the last column. Bench runs are named as ``bench:RUN`` (top bench ``ledger_bv
      - floorplan check of pin sides, detailed route at the top. In top_full_1 the spine's straps ran up to the
        tile edge and the route stalled at 454 violations there. With a pin band of 2.16 um between core and tile
        rows, top_full_2 routed to 0 violations (runs/2026-12-23_top_full_2.rst), and so did top_full_3 with the
-       tile views of tile_full_4 (runs/2026-12-23_top_full_3.rst, section 4)
+       tile views of tile_full_4 (runs/2026-12-23_top_full_3.rst, section 4), and so did top_full_4
+       (runs/2026-12-23_top_full_4.rst)
    * - R16
      - Each reset reached live logic in the other clock domain asynchronously. A fabric reset alone could drop the
        core side's valid flag in the middle of a memory-write beat, and a core reset alone could drop

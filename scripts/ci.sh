@@ -61,6 +61,7 @@ step slvt_rejects make test-check-floorplan-slvt
 step scan_shift_tile make tile-scan-shift CHECK_TILE_STAGE=3_place
 step scan_shift_rejects make test-scan-shift
 step flow_checks_reject make test-flow-checks
+step model_tables make test-model-tables
 signoff_step early_tile verdict signoff/ledger_tile.toml \
     --early build/ledger_tile/3_place.odb --out build/ci/early_tile -j 4
 

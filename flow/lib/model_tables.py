@@ -1,20 +1,68 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# model_tables.py: join timing models into slew-indexed input checks
+# model_tables.py: join timing models into slew-indexed tables
 # ----------------------------------------------------------------------------
+# The models are one block's timing model written once for each input
+# transition (flow/lib/timing_model.tcl), in rising order. Two kinds of
+# value may differ between them, and nothing else may:
+#
+# - a scalar setup or hold check on an input, which becomes a table over
+#   the constrained pin's transition;
+# - a delay or output transition table of a combinational arc from an
+#   input to an output, which becomes a table over the related input's
+#   transition and the output load.
+#
+# Any other difference, including one in an arc from a clock, stops the
+# script, since the input transitions should not change it.
 
 import re
 import sys
 
 TEMPLATE = "input_transition_check"
+TWO_D_SUFFIX = "_by_input_transition"
 CHECK = re.compile(r"^(\s*)(rise|fall)_constraint\(scalar\) \{$")
+ARC_TABLE = re.compile(r"^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition)\((\w+)\) \{$")
+INDEX_1 = re.compile(r'^(\s*)index_1\("([^"]*)"\);$')
 VALUES = re.compile(r'^(\s*)values\("([^"]*)"\);$')
 DIRECTION = re.compile(r"^(\s*)direction : input;$")
+TEMPLATE_HEAD = re.compile(r"^(\s*)lu_table_template\((\w+)\) \{$")
+VARIABLE = re.compile(r"^\s*variable_(\d) : (\w+);$")
+TIMING_HEAD = re.compile(r"^\s*timing\(\) \{$")
+TIMING_TYPE = re.compile(r"^\s*timing_type : (\w+);$")
 
 
 def fail(message):
     print(f"model_tables: {message}", file=sys.stderr)
     sys.exit(1)
+
+
+def read_templates(lines):
+    """Template name -> (first line, last line, variables, index_1 text)."""
+    templates = {}
+    index = 0
+    while index < len(lines):
+        head = TEMPLATE_HEAD.match(lines[index])
+        if not head:
+            index += 1
+            continue
+        name = head.group(2)
+        first = index
+        variables = {}
+        index_text = None
+        index += 1
+        while index < len(lines) and lines[index].strip() != "}":
+            variable = VARIABLE.match(lines[index])
+            found = INDEX_1.match(lines[index])
+            if variable:
+                variables[int(variable.group(1))] = variable.group(2)
+            elif found:
+                index_text = found.group(2)
+            index += 1
+        if index == len(lines):
+            fail(f"line {first + 1}: template {name} is not closed")
+        templates[name] = (first, index, variables, index_text)
+        index += 1
+    return templates
 
 
 def main(argv):
@@ -31,23 +79,60 @@ def main(argv):
     base = models[0]
     if any(len(model) != len(base) for model in models):
         fail("the models differ in length")
+    templates = read_templates(base)
 
-    # Only check values may differ between the models.
+    # Find the value lines of scalar checks and of combinational arc tables,
+    # with the timing type of the group that holds each arc table.
     checks = set()
+    arc_tables = {}
+    timing_type = None
     for index, line in enumerate(base):
+        if TIMING_HEAD.match(line):
+            timing_type = None
+        found = TIMING_TYPE.match(line)
+        if found:
+            timing_type = found.group(1)
         if CHECK.match(line):
             checks.add(index + 1)
+        found = ARC_TABLE.match(line)
+        if found and found.group(3) == "scalar":
+            if not VALUES.match(base[index + 1]):
+                fail(f"line {index + 1}: scalar arc table without values: {line.strip()}")
+            arc_tables[index + 1] = ("scalar", timing_type)
+        elif found:
+            if not (INDEX_1.match(base[index + 1]) and VALUES.match(base[index + 2])):
+                fail(f"line {index + 1}: arc table without index_1 and values: {line.strip()}")
+            arc_tables[index + 2] = (found.group(3), timing_type)
+
+    # Only check values and combinational arc values may differ.
+    joined_arcs = set()
     for index, line in enumerate(base):
         others = [model[index] for model in models[1:]]
         if all(other == line for other in others):
             continue
-        if index not in checks:
-            fail(f"line {index + 1} differs outside a check: {line.strip()}")
+        if index in checks:
+            continue
+        if index in arc_tables:
+            template, kind = arc_tables[index]
+            if kind != "combinational":
+                fail(f"line {index + 1} differs in a {kind} arc, which the input "
+                     f"transitions should not change: {line.strip()}")
+            if template not in templates:
+                fail(f"line {index + 1}: template {template} is not defined")
+            variables = templates[template][2]
+            if variables != {1: "total_output_net_capacitance"}:
+                fail(f"line {index + 1}: template {template} is not a table over output load")
+            joined_arcs.add(index)
+            continue
+        fail(f"line {index + 1} differs outside a check or combinational arc: {line.strip()}")
 
     index_text = ", ".join(f"{value:g}" for value in transitions)
     limit = f"{transitions[-1]:g}"
+    two_d = sorted({arc_tables[index][0] for index in joined_arcs})
+    template_ends = {templates[name][1]: name for name in two_d}
     result = []
     tables = 0
+    arcs = 0
     limits = 0
     template_written = False
     for index, line in enumerate(base):
@@ -79,7 +164,43 @@ def main(argv):
             result.append(f'{match.group(1)}values("{", ".join(values)}");')
             tables += 1
             continue
+        if index + 2 in joined_arcs:
+            # The arc table's head: the same table over two variables.
+            indent, kind, template = ARC_TABLE.match(line).groups()
+            load_index = INDEX_1.match(base[index + 1]).group(2)
+            result.append(f"{indent}{kind}({template}{TWO_D_SUFFIX}) {{")
+            result.append(f'{indent}  index_1("{index_text}");')
+            result.append(f'{indent}  index_2("{load_index}");')
+            continue
+        if index + 1 in joined_arcs:
+            continue
+        if index in joined_arcs:
+            indent = VALUES.match(line).group(1)
+            rows = []
+            width = None
+            for model in models:
+                row = VALUES.match(model[index]).group(2)
+                count = len(row.split(","))
+                if width is not None and count != width:
+                    fail(f"line {index + 1}: rows of different length")
+                width = count
+                rows.append(f'"{row}"')
+            result.append(f"{indent}values({', '.join(rows)});")
+            arcs += 1
+            continue
         result.append(line)
+        if index in template_ends:
+            name = template_ends[index]
+            first = templates[name][0]
+            indent = base[first][: len(base[first]) - len(base[first].lstrip())]
+            result += [
+                f"{indent}lu_table_template({name}{TWO_D_SUFFIX}) {{",
+                f"{indent}  variable_1 : input_net_transition;",
+                f"{indent}  variable_2 : total_output_net_capacitance;",
+                f'{indent}  index_1("{index_text}");',
+                f'{indent}  index_2("{templates[name][3]}");',
+                f"{indent}}}",
+            ]
         match = DIRECTION.match(line)
         if match:
             result.append(f"{match.group(1)}max_transition : {limit};")
@@ -92,6 +213,7 @@ def main(argv):
     with open(out, "w") as handle:
         handle.write("\n".join(result))
     print(f"model_tables: {out}: {tables} checks over {len(transitions)} transitions, "
+          f"{arcs} combinational arc tables over input transition and load, "
           f"{limits} inputs limited to {limit} ps")
 
 
