@@ -50,8 +50,12 @@ Closed:
   the slew-indexed timing models): the same stage figures and the same netlist, abstract, SDC and models as
   tile_full_4, SIGNOFF PASS with 27 checks (the lock check is not applicable outside the working checkout), and the
   scan shift and floorplan check pass (`runs/2026-12-23_tile_clean_2.rst`)
-- continuous integration: `.ci/run` in a clean clone of ffbaae0 with an empty HOME passed 17 steps of 17 in 19
-  minutes on 15 cores (beside a top-level flow), among them coverage and mutants at both levels
+- the tile rebuilt a third time, on a replaced machine from an empty build folder with the flow of 8982734 (run
+  tile_full_5): the same stage figures, SIGNOFF PASS with 28 checks, and the scan shift and floorplan check pass
+  (`runs/2026-12-24_tile_full_5.rst`)
+- continuous integration: `.ci/run` in a clean clone of 8982734 with an empty HOME passed 18 steps of 18 in 15
+  minutes on 15 cores (beside a top-level flow), among them coverage and mutants at both levels and the
+  model-joining script's own test
 
 Open:
 
@@ -59,7 +63,10 @@ Open:
   -15.5 ps, detailed route and ECO to 0 markers; the ECO's extracted figures are +13.5 ps setup at SS, -30.9 ps hold
   at FF and 11 slew pins (the flow's own, not sign-off's). Its views stopped in the SS timing model, since the top's
   input-to-output arcs change with the input transition and the model-joining script accepts changes only in checks,
-  so the top has no views or sign-off run yet (`runs/2026-12-23_top_full_4.rst`, sections 5 to 7)
+  so the top has no views or sign-off run yet (`runs/2026-12-23_top_full_4.rst`, sections 5 to 7). Its build
+  folder went with the replaced machine. The model-joining script now also joins those arcs (8982734), and run
+  top_full_5 rebuilds the top from an empty build folder with the same flow at the same thread count; its
+  placement figures equal top_full_4's
 - the top's whole sign-off run on top_full_3 (flow of f1c6001, tile_full_4's views) ends in SIGNOFF FAIL with 25 checks passed; it failed clocks and levels only on two pending rows that
   nothing failed under any more (port skew and the tile views), which are now removed, so every remaining miss is
   pending
@@ -93,8 +100,8 @@ figure is an estimate.
 | Node-test loop | 1 cycle | 1 (`node_loop_cycles`) | tile_full_4, e8803cf | met |
 | Fetch round trip | at most 8 cycles | 4 (`fetch_round_trip_cycles`) | top bench, ec4c3d8 | met |
 | Sustained bank words | at least 3.0 a cycle | 3.357 (`bank_words_per_cycle`, 3 threads a tile) | top bench, ec4c3d8 | met |
-| Tile setup at SS, 1.25 ns | no negative slack | +3.0 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0 | met |
-| Tile hold at FF | no negative slack | +9.4 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0 | met |
+| Tile setup at SS, 1.25 ns | no negative slack | +3.0 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
+| Tile hold at FF | no negative slack | +9.4 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
 | Top setup and hold | no negative slack | -38.1 ps setup at SS (14 endpoints) and -1.7 ps hold at FF (1 endpoint), sign-off; flat timing -191.3 ps setup at SS and -5.2 ps hold at FF; top_full_4 before its ECO (flow's extraction): -40.7 ps setup, -68.0 ps hold | top_full_3, f1c6001 (runs/2026-12-23_top_full_3.rst); top_full_4, ffbaae0 (runs/2026-12-23_top_full_4.rst) | open |
 | Tile utilization | 58% | 58.42% placed | tile_full_3, 908aa84 | met |
 | Channels between tiles | at most 10 um | 5.292 um | top_full_2, dd6bf26 | met |
