@@ -634,24 +634,40 @@ which the GDS merges the tile's layout. The timing models are written
 without the driving cell of the constraints, because the top's integrator
 drives every input through cells of its own. As the tile's, each input
 check is a table over the input transition from 5 to 320 ps, and every
-input carries a ``max_transition`` of 320 ps.
+input carries a ``max_transition`` of 320 ps. Unlike the tile, the top has
+combinational arcs from inputs to outputs; their delay and output
+transition tables are joined into tables over the related input's
+transition and the output load (``flow/lib/model_tables.py``).
 
 15. Open Items
 ==============
 
-The following items are open after global routing.
+The following items are open. The sign-off figures are those of
+``top_full_3`` (runs/2026-12-23_top_full_3.rst), the latest run of the top
+that the sign-off command judged; each miss stands in ``signoff/pending``.
 
 .. table:: Open items
 
    ==================================================  ===============================================================
    Item                                                State
    ==================================================  ===============================================================
-   Detailed route, ECO, extraction, final timing       not finished, first detailed route stopped in iteration 0
-   Response trunk to tiles 0, 4 and 6                  up to -49.5 ps on global-route parasitics
-   Result path, tiles 0 and 1 to the collector         up to -33.3 ps on global-route parasitics, a register stage
-                                                       per tile advised (RTL)
-   SRAM clock arrival                                  50 to 70 ps after the mean core register, 4,034 hold buffers
-   Tile views                                          taken from the tile after its tree, before its routing
+   Setup at SS                                         -38.1 ps on 14 endpoints, the result path from tile 0 into the
+                                                       collector, in top_full_3; the collector selects on ``ready_q``
+                                                       alone since ffbaae0, and top_full_4's ECO read +13.5 ps on its
+                                                       own extraction (not judged by sign-off)
+   Hold at FF                                          -1.7 ps on one tile scan input in top_full_3; -30.9 ps after
+                                                       top_full_4's ECO on its own extraction, whose endpoints were
+                                                       not listed (before the ECO the worst ran into a tile input)
+   Slew                                                16 pins over 320 ps at SS in top_full_3; 11 after top_full_4's
+                                                       ECO, which counts the tile inputs' new 320 ps limit
+   Clock-pin slew at TT                                63.8 ps against 60 ps on 4 tile reset registers in top_full_3;
+                                                       since ffbaae0 registers more than 25 um from their leaf buffer
+                                                       get a leaf buffer of their group
+   Flat timing across the hierarchy                    -191.3 ps setup and -5.2 ps hold on top_full_3, on a tile input
+                                                       driven with 1,311 ps of transition; the models of ffbaae0 carry
+                                                       the transition
+   First detailed-route iteration                      20,786 violations in top_full_4 against 3,309 in top_full_3; the
+                                                       cause is not analysed, the route ends at 0 either way
+   ECO memory                                          about 41 GB in each router session of the ECO
    Antennas                                            ASAP7 has no antenna rules and the tile abstract no antenna values
-   Static IR drop, DRC                                 not run
    ==================================================  ===============================================================

@@ -1,0 +1,104 @@
+# ----------------------------------------------------------------------------
+# timing_probe.tcl: hold and slew misses of the finished top, with causes
+# ----------------------------------------------------------------------------
+
+# Run after the finish stage (make top-finish). It reads the final database
+# with its extracted parasitics and writes, for each hold miss at FF, the
+# setup slack at SS of the same endpoint and of its driver's input, which
+# tell whether a hold buffer there would break setup; and for each pin over
+# its slew limit the driver, the fanout and the net's routed length. Nothing
+# is written back.
+
+source flow/lib/common.tcl
+
+set ::clock_tree_built 1
+load_stage $build/6_final.odb
+set_propagated_clock [all_clocks]
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/6_final.spef
+}
+set probe $build/reports/timing_probe.rpt
+set channel [open $probe w]
+set chip [ord::get_db_block]
+set dbu [$chip getDbUnitsPerMicron]
+
+# Setup slack of a pin over both corners; the slow corner sets it.
+proc setup_slack_at {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { set pin [get_ports -quiet $pin_name] }
+    if {$pin eq ""} { return "n/a" }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || abs($slack) > 1e20} { return "n/a" }
+    return [format "%.1f" $slack]
+}
+
+# ----------------------------------------------------------------------------
+# Hold misses
+# ----------------------------------------------------------------------------
+
+set hold_limit [expr {[info exists ::env(PROBE_HOLD_PS)] ? $::env(PROBE_HOLD_PS) : 0}]
+set hold_paths [find_timing_paths -path_delay min -corner ff -slack_max $hold_limit -group_path_count 1000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+puts $channel "hold paths at FF under $hold_limit ps: [llength $hold_paths]"
+puts $channel [format "%-8s %-8s %-60s %s" hold setup endpoint startpoint]
+# The paths are read out before any other search, which frees them.
+set hold_rows {}
+foreach path $hold_paths {
+    lappend hold_rows [list [format "%.1f" [get_property $path slack]] \
+        [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+}
+foreach row $hold_rows {
+    lassign $row hold end start
+    puts $channel [format "%-8s %-8s %-60s %s" $hold [setup_slack_at $end] $end $start]
+}
+puts $channel ""
+foreach row [lrange $hold_rows 0 4] {
+    set end [lindex $row 1]
+    set target [get_pins -quiet $end]
+    if {$target eq ""} { set target [get_ports -quiet $end] }
+    sta::redirect_string_begin
+    report_checks -path_delay min -corner ff -to $target -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1
+    puts $channel [sta::redirect_string_end]
+    sta::redirect_string_begin
+    report_checks -path_delay max -corner ss -to $target -fields {slew cap} -digits 1
+    puts $channel [sta::redirect_string_end]
+}
+
+# ----------------------------------------------------------------------------
+# Slew misses
+# ----------------------------------------------------------------------------
+
+proc net_length_um {net_name} {
+    global chip dbu
+    set net [$chip findNet $net_name]
+    if {$net eq "NULL"} { return "n/a" }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return "unrouted" }
+    return [format "%.1f" [expr {double([$wire getLength]) / $dbu}]]
+}
+
+foreach corner {ss ff} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    set report [sta::redirect_string_end]
+    set count 0
+    puts $channel "slew misses at [string toupper $corner]:"
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+(-[\d.]+) \(VIOLATED\)} $line -> pin_name limit slew slack]} continue
+        incr count
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+        if {$net eq ""} { set net [get_nets -quiet -of_objects [get_ports -quiet $pin_name]] }
+        set net_name [get_full_name $net]
+        set drivers {}
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            lappend drivers "[get_full_name $driver]([get_property [get_cells -of_objects $driver] ref_name])"
+        }
+        set fanout [expr {[llength [get_pins -quiet -of_objects $net]] - [llength $drivers]}]
+        puts $channel [format "  %-50s slew %s limit %s net %s length %s um fanout %d driver %s" \
+            $pin_name $slew $limit $net_name [net_length_um $net_name] $fanout [join $drivers ,]]
+    }
+    puts $channel "  $count pins"
+}
+close $channel
+puts "timing_probe: $probe"
