@@ -1,0 +1,69 @@
+.. ----------------------------------------------------------------------------
+.. 2026-12-24_top_full_5.rst: fifth full run of ledger_bvh
+.. ----------------------------------------------------------------------------
+
+==================================
+ledger_bvh Fifth Full Run
+==================================
+
+1. Run
+======
+
+Run ``top_full_5`` rebuilt the top from an empty build folder on a replaced
+machine, with the RTL of ffbaae0 and the flow of 8982734, by ``make
+top-views FLOW_THREADS=8 TILE_STAGE=6_final``, started at 04:43. The top's
+synthesis had run at 03:04 in the same folder, beside the tile. Its tile
+views are those of ``tile_full_5`` (runs/2026-12-24_tile_full_5.rst).
+
+Against ``top_full_4`` (runs/2026-12-23_top_full_4.rst) the flow differs
+only in the model-joining script of the views stage, which now also joins
+the top's combinational arcs from inputs to outputs into tables over the
+input transition and the output load. Every stage before the views runs the
+same scripts at the same thread count. The SRAMs have a typical view only,
+so every timing figure is an estimate.
+
+2. Placement, Clock Tree and Global Route
+=========================================
+
+.. table:: ledger_bvh by stage (setup at SS, hold at FF; the flow's own figures)
+
+   =================================  =========  ===========  =========  ========  ==========  ========
+   Stage                              WNS (ps)   TNS (ps)     Hold (ps)  Cells     Area (um2)  SLVT (%)
+   =================================  =========  ===========  =========  ========  ==========  ========
+   place, on its global route         -29.2      -60.5        -11.3      40,778    5,906.8     0.0
+   place, after repair on it          +30.1      0            -11.3      41,470    6,126.9     0.2
+   place, after hold repair           +50.7      0            +9.7       42,697    6,216.4     0.2
+   cts                                +3.0       0            +10.0      45,339    6,472.7     0.3
+   global route, before repair        -148.5     -5,168.3     -25.8      45,339    6,472.7     0.3
+   global route, after repair         -15.5      -37.9        +10.0      47,843    7,181.4     0.5
+   =================================  =========  ===========  =========  ========  ==========  ========
+
+Every figure equals ``top_full_4``'s. The global route ended without
+overflow at 17.64% of the die's routing resources, as in ``top_full_4``.
+Floorplan to the end of the global-route stage ran from 04:43 to 06:32.
+
+3. Detailed Route
+=================
+
+Detailed route ran from 06:32 to 07:54; its router reported 1 hour 5 minutes
+of elapsed time at 8 threads and a peak of 23.0 GB. Its iterations ended with
+the same violation counts as ``top_full_4``::
+
+   iteration   0       1      2      3    4    5    6
+   violations  20,786  2,645  1,326  30   1    1    0
+
+The router's table for iteration 0, by type and layer (rows with a count)::
+
+   Viol/Layer       M1    M2     V2   M3     V3   M4     V4   M5    V5   M6    V6  M7
+   CutSpcTbl         0     0      0    0    241    0    933    0   140    0    13   0
+   EOL               0   603      0  160      0  257      0   11     0   10     0   0
+   Metal Spacing    25   302      0  597      0 1380      0   44     0   17     0   0
+   Recheck           6  1857      0 1415      0 1324      0  478     0  112     0   6
+   Short             0  1152     37  529     57 1833    143  970    40  412    16   7
+   eolKeepOut        0  3468      0  506      0 1481      0  159     0   45     0   0
+
+The violations are spread over M2 to M6 and every type; no layer or type
+holds most of them. ``top_full_3``'s table was not kept, so the rise from
+its 3,309 is still not explained. The route stage's own figures on its
+global-route parasitics: setup -19.1 ps (TNS -41.5 ps), hold +10.0 ps,
+47,843 cells.

@@ -65,8 +65,9 @@ Open:
   input-to-output arcs change with the input transition and the model-joining script accepts changes only in checks,
   so the top has no views or sign-off run yet (`runs/2026-12-23_top_full_4.rst`, sections 5 to 7). Its build
   folder went with the replaced machine. The model-joining script now also joins those arcs (8982734), and run
-  top_full_5 rebuilds the top from an empty build folder with the same flow at the same thread count; its
-  placement figures equal top_full_4's
+  top_full_5 rebuilds the top from an empty build folder with the same flow at the same thread count. Through
+  detailed route (0 violations) every stage figure of top_full_5 equals top_full_4's; its ECO, views and sign-off
+  run follow (`runs/2026-12-24_top_full_5.rst`)
 - the top's whole sign-off run on top_full_3 (flow of f1c6001, tile_full_4's views) ends in SIGNOFF FAIL with 25 checks passed; it failed clocks and levels only on two pending rows that
   nothing failed under any more (port skew and the tile views), which are now removed, so every remaining miss is
   pending
