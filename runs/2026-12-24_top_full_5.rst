@@ -67,3 +67,38 @@ holds most of them. ``top_full_3``'s table was not kept, so the rise from
 its 3,309 is still not explained. The route stage's own figures on its
 global-route parasitics: setup -19.1 ps (TNS -41.5 ps), hold +10.0 ps,
 47,843 cells.
+
+4. Extracted Timing Before the ECO
+==================================
+
+The ECO stage extracted the routed top at 07:56 (``eco_start``, the flow's
+own figures): setup at SS -40.7 ps (TNS -72.7 ps) and hold at FF -68.0 ps,
+as in ``top_full_4``. While the ECO's repair ran, the timing probe
+(``flow/ledger_bvh/timing_probe.tcl`` with ``PROBE_STAGE=5_route``) read the
+routed database with that SPEF and listed the hold misses at FF::
+
+   hold paths at FF under 0 ps: 178
+   hold     setup    endpoint                                  startpoint
+   -68.0    333.7    tile_rst_n_q[6]_reg/SI                    scan_in[0]
+   -54.7    959.9    g_tile[8].u_tile/dsp_data[44]             u_dispatcher.g_lane[1].u_lane.dsp_data_q[44]_reg/QN
+   -51.9    452.7    g_tile[8].u_tile/scan_in[5]               scan_tile_in[69]
+   -51.5    975.3    g_tile[8].u_tile/dsp_data[35]             u_dispatcher.g_lane[1].u_lane.dsp_data_q[35]_reg/QN
+   -44.0    923.1    g_tile[8].u_tile/rsp_data[55]             g_bank[0].u_bank.response_q[55]_reg/QN
+
+By tile, 129 of the 178 misses are inputs of tile 8 (worst -54.7 ps), 8 of
+tile 2, 7 of tile 9, 5 of tile 11, 4 of tile 10, 3 of tile 5 and 2 of tile
+3; the others are SRAM write-data pins of bank 0 (worst -7.1 ps) and the
+scan input above. Every tile endpoint has more than 400 ps of setup slack,
+so setup does not bar hold buffers there.
+
+The path in full points to the cause. Its clock pin is reached at
+FF at 417.9 ps, 13.1 ps after the launching dispatcher register (404.8 ps),
+and the tile model asks 130.3 ps of hold behind that pin, since the tile's
+own tree delays its registers. The register's branch is 23 buffers in
+series with short wires; the tile's branch is 13 cells, among them long-wire
+buffers of 46.0, 57.3 and 93.1 ps at FF, whose wire delay does not shrink
+from SS to FF as the cells' does. The tree is balanced against the tile's
+insertion delay at SS (302.8 ps), so a branch made mostly of wire clocks its
+tile late at FF, where every input of the tile then needs more delay. The
+probe's process ended before it wrote its slew section, and its output was
+cut there; its error output was not kept, so the cause is not known.

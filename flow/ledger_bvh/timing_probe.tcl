@@ -11,13 +11,16 @@
 
 source flow/lib/common.tcl
 
+# PROBE_STAGE names another database with its SPEF, such as 5_route, whose
+# SPEF the ECO stage writes.
+set stage [expr {[info exists ::env(PROBE_STAGE)] ? $::env(PROBE_STAGE) : "6_final"}]
 set ::clock_tree_built 1
-load_stage $build/6_final.odb
+load_stage $build/$stage.odb
 set_propagated_clock [all_clocks]
 foreach corner {ss ff} {
-    read_spef -corner $corner $build/6_final.spef
+    read_spef -corner $corner $build/$stage.spef
 }
-set probe $build/reports/timing_probe.rpt
+set probe $build/reports/timing_probe_$stage.rpt
 set channel [open $probe w]
 set chip [ord::get_db_block]
 set dbu [$chip getDbUnitsPerMicron]
@@ -66,6 +69,41 @@ foreach row [lrange $hold_rows 0 4] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock arrival at the tile clock pins
+# ----------------------------------------------------------------------------
+
+# The top's tree is balanced at SS against the tiles' insertion delay. A
+# branch whose delay is mostly wire keeps its delay at FF, where the cells
+# of the register tree speed up, so its tile is clocked late there.
+set register_pins [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "is_clock"]
+set sums {0.0 0.0}
+set count 0
+foreach pin $register_pins {
+    set slow [get_property $pin arrival_max_rise]
+    set fast [get_property $pin arrival_min_rise]
+    if {$slow eq "" || $fast eq "" || abs($slow) > 1e20 || abs($fast) > 1e20} continue
+    lset sums 0 [expr {[lindex $sums 0] + $slow}]
+    lset sums 1 [expr {[lindex $sums 1] + $fast}]
+    incr count
+}
+if {$count} {
+    set register_ss [expr {[lindex $sums 0] / $count}]
+    set register_ff [expr {[lindex $sums 1] / $count}]
+    puts $channel [format "mean clock arrival of %d register clock pins: SS %.1f ps, FF %.1f ps" \
+        $count $register_ss $register_ff]
+    puts $channel [format "%-32s %9s %9s %12s %12s" "tile clock pin" SS FF "SS - mean" "FF - mean"]
+    set tile_pins {}
+    foreach object [get_pins -quiet g_tile*/clk_core] { lappend tile_pins [get_full_name $object] }
+    foreach pin [lsort -dictionary $tile_pins] {
+        set slow [get_property [get_pins $pin] arrival_max_rise]
+        set fast [get_property [get_pins $pin] arrival_min_rise]
+        puts $channel [format "%-32s %9.1f %9.1f %12.1f %12.1f" $pin $slow $fast \
+            [expr {$slow - $register_ss}] [expr {$fast - $register_ff}]]
+    }
+    puts $channel ""
+}
+
+# ----------------------------------------------------------------------------
 # Slew misses
 # ----------------------------------------------------------------------------
 
@@ -87,8 +125,11 @@ foreach corner {ss ff} {
     foreach line [split $report \n] {
         if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+(-[\d.]+) \(VIOLATED\)} $line -> pin_name limit slew slack]} continue
         incr count
-        set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
-        if {$net eq ""} { set net [get_nets -quiet -of_objects [get_ports -quiet $pin_name]] }
+        set object [get_pins -quiet $pin_name]
+        if {$object eq ""} { set object [get_ports -quiet $pin_name] }
+        if {$object eq ""} { puts $channel "  $pin_name: not found"; continue }
+        set net [get_nets -quiet -of_objects $object]
+        if {$net eq ""} { puts $channel "  $pin_name: no net"; continue }
         set net_name [get_full_name $net]
         set drivers {}
         foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
