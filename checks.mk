@@ -21,8 +21,9 @@ test-four-state-rejects:
 	@echo "four_state rejects a design that was never reset"
 
 # The model-joining script must join a check and a combinational arc into
-# tables that the timer reads, and stop on a change in a clock arc or in an
-# input's capacitance.
+# tables that the timer reads, take an arc from the clock at its largest
+# values, and stop on a change in the clock's tree path or in an input's
+# capacitance.
 MODEL_CASE := tests/cases/model_tables
 # The timer reads a joined model with no message but the test models' own
 # missing output transitions (STA-1210).
@@ -38,7 +39,10 @@ test-model-tables:
 	sed 's/index_2("0.72000,  1.44000,  2.88000")/index_2("0.72000,  1.44000")/' \
 	    build/model_tables/block.lib > build/model_tables/short_axis.lib
 	@if $(MODEL_READ) short_axis; then echo "the read check accepted a short axis"; exit 1; fi
-	@for bad in clock_arc_80 capacitance_80; do \
+	python3 flow/lib/model_tables.py build/model_tables/clock_arc.lib \
+	    5 $(MODEL_CASE)/block_5.lib 80 $(MODEL_CASE)/clock_arc_80.lib
+	grep -q 'values("61.00000,65.00000,73.00000");' build/model_tables/clock_arc.lib
+	@for bad in clock_tree_80 capacitance_80; do \
 	    if python3 flow/lib/model_tables.py build/model_tables/$$bad.lib \
 	        5 $(MODEL_CASE)/block_5.lib 80 $(MODEL_CASE)/$$bad.lib 2> build/model_tables/$$bad.txt; then \
 	        echo "model_tables accepted $$bad"; exit 1; fi; \

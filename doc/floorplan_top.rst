@@ -634,10 +634,16 @@ which the GDS merges the tile's layout. The timing models are written
 without the driving cell of the constraints, because the top's integrator
 drives every input through cells of its own. As the tile's, each input
 check is a table over the input transition from 5 to 320 ps, and every
-input carries a ``max_transition`` of 320 ps. Unlike the tile, the top has
-combinational arcs from inputs to outputs; their delay and output
-transition tables are joined into tables over the related input's
-transition and the output load (``flow/lib/model_tables.py``).
+input carries a ``max_transition`` of 320 ps. Unlike the tile's, seven
+delay and transition tables of the top's arcs from ``clk_fabric`` to its
+outputs change with the input transition, by up to 14.2 ps at SS between
+5 and 320 ps: the timer carries the worst slew of a gate's inputs to its
+output, and a fabric input meets those paths in a gate. Each such value is
+written at its largest over the models (``flow/lib/model_tables.py``),
+which is safe for setup beyond the block; a hold check beyond the block may
+read such an output up to that spread late. A combinational arc from an
+input to an output would be joined into a table over the input's
+transition and the output load; the top has none that changes.
 
 15. Open Items
 ==============

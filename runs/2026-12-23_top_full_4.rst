@@ -152,13 +152,14 @@ and its extracted figures (the flow's own, not sign-off's) were setup at SS
 +13.5 ps (TNS 0), hold at FF -30.9 ps, 11 slew pins over the limit, 0 route
 markers, 48,610 cells and 1.3% SLVT. Finish wrote ``6_final.odb`` at 00:14.
 
-The views stage then stopped in the SS timing model: the top has
-combinational arcs from inputs to outputs, whose delays also change with the
-input transition, and ``flow/lib/model_tables.py`` stops on any difference
-outside a setup or hold check ("line 184 differs outside a check"). The
-tile has no such arcs. The top's views, its GDS and its sign-off run were
-therefore not made in this run; the joining script must also take delay
-tables over the input transition.
+The views stage then stopped in the SS timing model: a delay table of the
+top's outputs changes with the input transition, and
+``flow/lib/model_tables.py`` stops on any difference outside a setup or
+hold check ("line 184 differs outside a check"). The top's views, its GDS
+and its sign-off run were therefore not made in this run. This record first
+took the table for one of a combinational arc from an input to an output;
+``top_full_5`` found it to be the arc from ``clk_fabric`` to
+``m_axis_tvalid`` (runs/2026-12-24_top_full_5.rst, section 5).
 
 7. Not Run
 ==========

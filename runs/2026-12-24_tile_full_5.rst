@@ -21,7 +21,8 @@ floorplan check (``make check-floorplan BLOCK=ledger_tile``) ran after it.
 
 The tile's RTL and flow are those of ``tile_clean_2``
 (runs/2026-12-23_tile_clean_2.rst); only the model-joining script differs,
-and it now also joins combinational arcs from inputs to outputs, of which
+and it now also joins combinational arcs from inputs to outputs and arcs
+from a clock to an output that change with the input transition, of which
 the tile has none.
 
 2. Result

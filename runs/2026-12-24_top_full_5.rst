@@ -16,10 +16,8 @@ synthesis had run at 03:04 in the same folder, beside the tile. Its tile
 views are those of ``tile_full_5`` (runs/2026-12-24_tile_full_5.rst).
 
 Against ``top_full_4`` (runs/2026-12-23_top_full_4.rst) the flow differs
-only in the model-joining script of the views stage, which now also joins
-the top's combinational arcs from inputs to outputs into tables over the
-input transition and the output load. Every stage before the views runs the
-same scripts at the same thread count. The SRAMs have a typical view only,
+only in the model-joining script of the views stage (section 5). Every
+stage before the views runs the same scripts at the same thread count. The SRAMs have a typical view only,
 so every timing figure is an estimate.
 
 2. Placement, Clock Tree and Global Route
@@ -102,3 +100,92 @@ insertion delay at SS (302.8 ps), so a branch made mostly of wire clocks its
 tile late at FF, where every input of the tile then needs more delay. The
 probe's process ended before it wrote its slew section, and its output was
 cut there; its error output was not kept, so the cause is not known.
+
+5. ECO, Finish and Views
+========================
+
+The ECO printed the same counts as ``top_full_4``'s (148 hold buffers, 68
+slew buffers, 767 cells added, 414 Vt swaps, 0 markers after its router's
+passes) and the same extracted figures: setup at SS +13.5 ps (TNS 0), hold
+at FF -30.9 ps, 11 slew pins over the limit, 48,610 cells, 1.3% SLVT.
+Finish wrote ``6_final.odb`` at 08:59.
+
+The views stage then stopped in the SS model, as ``top_full_4``'s had, on
+the same line. Its seven differing tables belong to arcs from
+``clk_fabric`` to outputs (the first to ``m_axis_tvalid``), not to arcs from
+inputs to outputs: the timer carries the worst slew of a gate's inputs to
+its output, so a fabric input that meets those paths in a gate slows them,
+by up to 14.2 ps at SS between 5 and 320 ps of input transition. The
+model-joining script now writes each such value at its largest over the
+models, and keeps stopping on any other difference. The views were then
+written (09:18 to 09:25), with the GDS. The top's synthesis ran again when
+make was first called for the views, since its stamp now hashed the tile
+views that did not exist at 03:04; the netlist came out the same (same
+SHA-256), so no later stage ran again.
+
+6. Partial Sign-off on the Final Database
+=========================================
+
+With the build folder's final database and the tile views::
+
+   signoff run signoff/ledger_bvh.toml --only slack,clocks,electrical \
+       --out build/signoff_top5_partial -j 8
+
+Its lines, shortened (the slack and electrical checks took 29 minutes, the
+clocks check 38)::
+
+   OPEN  electrical   7 of 13 items passed, 1764 s
+           fail slew/func/SS: 11 pins over; worst place40662/A 0.3555 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst place40662/A 0.3346 ns
+           fail slew/func/FF: 1 pins over; worst place40662/A 0.3245 ns
+   FAIL  slack        40 of 43 items passed, 1764 s
+           fail pending/setup/func/SS: nothing fails under the pending row: remove the row
+           fail hold/func/FF: -0.03094 ns, g_bank[0].u_bank.response_q[69]_reg/QN to g_tile[8].u_tile/rsp_data[69]; 17 of 25119 endpoints miss
+   FAIL  clocks       13 of 17 items passed, 2274 s
+           fail port_skew/func/SS/clk_core: 0.1892 ns (at most 0.0625), tile_rst_n_q[6]_reg/CLK at 0.8789, mean 0.6897
+           fail pending/slew/*: nothing fails under the pending row: remove the row
+   (shift mode: the same figures)
+
+Setup at SS and the clock-pin slew now pass, and their pending rows are
+removed. Port skew fails on one register, tile_rst_n_q[6]; its cause is not
+yet analysed. This run used ``--only``, so it is no sign-off; the whole run
+of the command on ``top_full_5`` has not been made.
+
+7. Tile Clock Arrival
+=====================
+
+The timing probe on the final database lists the clock arrival at each
+tile clock pin against the mean of the top's 5,100 register clock pins
+(SS 667.0 ps, FF 370.0 ps)::
+
+   tile clock pin                SS        FF    SS - mean    FF - mean
+   g_tile[0].u_tile/clk_core   433.6     250.5       -233.3       -119.6
+   g_tile[1].u_tile/clk_core   432.4     249.4       -234.6       -120.6
+   g_tile[2].u_tile/clk_core   548.1     333.5       -118.9        -36.5
+   g_tile[3].u_tile/clk_core   491.7     289.7       -175.3        -80.4
+   g_tile[4].u_tile/clk_core   465.7     272.3       -201.3        -97.8
+   g_tile[5].u_tile/clk_core   522.3     317.0       -144.6        -53.1
+   g_tile[6].u_tile/clk_core   443.9     258.5       -223.1       -111.5
+   g_tile[7].u_tile/clk_core   447.4     261.2       -219.5       -108.8
+   g_tile[8].u_tile/clk_core   599.9     369.8        -67.0         -0.3
+   g_tile[9].u_tile/clk_core   541.7     323.8       -125.3        -46.2
+   g_tile[10].u_tile/clk_core  519.7     310.1       -147.3        -59.9
+   g_tile[11].u_tile/clk_core  574.9     354.2        -92.0        -15.9
+
+The tile's own registers are 302.8 ps behind its clock pin at SS and about
+151 ps at FF (the tile's mean, runs/2026-12-24_tile_full_5.rst figures read
+by the same probe). The twelve tile pins are spread over 167.6 ps at SS:
+tiles 0 and 1 about 70 ps later than the intended -302.8 ps, tile 8 236 ps
+later. This spread, more than the change from SS to FF of section 4, is
+what sets tile 8's hold misses. The tree step balances the register tree
+against the mean of the tile pins, not the tile pins against each other.
+The next change is in ``flow/ledger_bvh/clock.tcl``: balance the twelve
+tile clock pins among themselves before the register tree is balanced
+against them. It was not made in this run.
+
+8. Not Run
+==========
+
+- The whole sign-off run on ``top_full_5``, flat timing, the top's scan
+  shift and the layout picture.
+- ``--record`` for the top.

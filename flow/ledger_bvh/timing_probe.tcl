@@ -3,11 +3,12 @@
 # ----------------------------------------------------------------------------
 
 # Run after the finish stage (make top-finish). It reads the final database
-# with its extracted parasitics and writes, for each hold miss at FF, the
-# setup slack at SS of the same endpoint and of its driver's input, which
-# tell whether a hold buffer there would break setup; and for each pin over
-# its slew limit the driver, the fanout and the net's routed length. Nothing
-# is written back.
+# with its extracted parasitics and writes each hold miss at FF with the
+# setup slack of the same endpoint, which tells whether a hold buffer there
+# would break setup; the five worst hold paths in full; the clock arrival at
+# each tile clock pin at SS and FF against the mean register; and each pin
+# over its slew limit with the driver, the fanout and the span of the net's
+# pins. Nothing is written back.
 
 source flow/lib/common.tcl
 
@@ -107,13 +108,27 @@ if {$count} {
 # Slew misses
 # ----------------------------------------------------------------------------
 
-proc net_length_um {net_name} {
+# Half the perimeter of the box around the net's pins, in um.
+proc net_span_um {net_name} {
     global chip dbu
     set net [$chip findNet $net_name]
     if {$net eq "NULL"} { return "n/a" }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return "unrouted" }
-    return [format "%.1f" [expr {double([$wire getLength]) / $dbu}]]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {![llength $xs]} { return "n/a" }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [format "%.1f" [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]]
 }
 
 foreach corner {ss ff} {
@@ -136,8 +151,8 @@ foreach corner {ss ff} {
             lappend drivers "[get_full_name $driver]([get_property [get_cells -of_objects $driver] ref_name])"
         }
         set fanout [expr {[llength [get_pins -quiet -of_objects $net]] - [llength $drivers]}]
-        puts $channel [format "  %-50s slew %s limit %s net %s length %s um fanout %d driver %s" \
-            $pin_name $slew $limit $net_name [net_length_um $net_name] $fanout [join $drivers ,]]
+        puts $channel [format "  %-50s slew %s limit %s net %s span %s um fanout %d driver %s" \
+            $pin_name $slew $limit $net_name [net_span_um $net_name] $fanout [join $drivers ,]]
     }
     puts $channel "  $count pins"
 }

@@ -10,10 +10,15 @@
 #   the constrained pin's transition;
 # - a delay or output transition table of a combinational arc from an
 #   input to an output, which becomes a table over the related input's
-#   transition and the output load.
+#   transition and the output load;
+# - a delay or output transition table of an arc from a clock edge to an
+#   output. The clock's own transition is not varied, but the timer carries
+#   the worst slew of all inputs of a gate to its output, so an input that
+#   meets the clock's path in a gate slows it. Each value becomes the
+#   largest over the models, which is safe for setup beyond the block; a
+#   path's least delay may then read up to the printed spread high.
 #
-# Any other difference, including one in an arc from a clock, stops the
-# script, since the input transitions should not change it.
+# Any other difference stops the script.
 
 import re
 import sys
@@ -29,6 +34,7 @@ TEMPLATE_HEAD = re.compile(r"^(\s*)lu_table_template\((\w+)\) \{$")
 VARIABLE = re.compile(r"^\s*variable_(\d) : (\w+);$")
 TIMING_HEAD = re.compile(r"^\s*timing\(\) \{$")
 TIMING_TYPE = re.compile(r"^\s*timing_type : (\w+);$")
+CLOCK_EDGE = {"rising_edge", "falling_edge"}
 
 
 def fail(message):
@@ -106,6 +112,7 @@ def main(argv):
 
     # Only check values and combinational arc values may differ.
     joined_arcs = set()
+    clock_arcs = set()
     for index, line in enumerate(base):
         others = [model[index] for model in models[1:]]
         if all(other == line for other in others):
@@ -114,6 +121,9 @@ def main(argv):
             continue
         if index in arc_tables:
             template, kind = arc_tables[index]
+            if kind in CLOCK_EDGE and template != "scalar":
+                clock_arcs.add(index)
+                continue
             if kind != "combinational":
                 fail(f"line {index + 1} differs in a {kind} arc, which the input "
                      f"transitions should not change: {line.strip()}")
@@ -133,6 +143,7 @@ def main(argv):
     result = []
     tables = 0
     arcs = 0
+    spread = 0.0
     limits = 0
     template_written = False
     for index, line in enumerate(base):
@@ -188,6 +199,21 @@ def main(argv):
             result.append(f"{indent}values({', '.join(rows)});")
             arcs += 1
             continue
+        if index in clock_arcs:
+            indent = VALUES.match(line).group(1)
+            rows = []
+            for model in models:
+                found = VALUES.match(model[index])
+                if not found:
+                    fail(f"line {index + 1}: no values in every model")
+                rows.append([float(value) for value in found.group(2).split(",")])
+            if any(len(row) != len(rows[0]) for row in rows):
+                fail(f"line {index + 1}: rows of different length")
+            columns = list(zip(*rows))
+            spread = max([spread] + [max(column) - min(column) for column in columns])
+            largest = ",".join(f"{max(column):.5f}" for column in columns)
+            result.append(f'{indent}values("{largest}");')
+            continue
         result.append(line)
         if index in template_ends:
             name = template_ends[index]
@@ -214,6 +240,7 @@ def main(argv):
         handle.write("\n".join(result))
     print(f"model_tables: {out}: {tables} checks over {len(transitions)} transitions, "
           f"{arcs} combinational arc tables over input transition and load, "
+          f"{len(clock_arcs)} clock-edge arc tables at their largest (spread {spread:.1f} ps), "
           f"{limits} inputs limited to {limit} ps")
 
 

@@ -20,6 +20,8 @@ proc write_block_model {library cell path} {
         write_timing_model -library_name $library -cell_name $cell $part
         lappend parts $transition $part
     }
-    exec python3 flow/lib/model_tables.py $path {*}$parts >@ stdout 2>@ stderr
+    # The script's summary goes to the session's log; its errors go to the
+    # error output and stop the session.
+    puts [exec python3 flow/lib/model_tables.py $path {*}$parts 2>@ stderr]
     foreach {transition part} $parts { file delete $part }
 }

@@ -14,6 +14,13 @@ library (m) {
       direction : input;
       clock : true;
       capacitance : 0.4611;
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : min_clock_tree_path;
+        cell_rise(scalar) {
+          values("0.00000");
+        }
+      }
     }
     pin("a") {
       direction : input;

@@ -14,6 +14,13 @@ library (m) {
       direction : input;
       clock : true;
       capacitance : 0.4611;
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : min_clock_tree_path;
+        cell_rise(scalar) {
+          values("0.00000");
+        }
+      }
     }
     pin("a") {
       direction : input;
@@ -54,7 +61,7 @@ library (m) {
         timing_type : rising_edge;
         cell_rise(template_1) {
           index_1("0.72000,  1.44000,  2.88000");
-          values("61.0,65.0,72.0");
+          values("61.0,64.0,73.0");
         }
       }
     }

@@ -3,12 +3,14 @@
 # make_cases.py: writes the model-joining script's test models
 # ----------------------------------------------------------------------------
 # block_5.lib and block_80.lib are one small block model written at two
-# input transitions: a hold check and a combinational arc differ. The two
-# bad models differ from block_80.lib where the input transition must not
-# change anything: an arc from the clock and an input's capacitance. The
-# values are made up; only their layout follows the flow's timing models.
+# input transitions: a hold check and a combinational arc differ.
+# clock_arc_80.lib is block_80.lib with a slower arc from the clock to an
+# output, which is joined at its largest values. The two bad models differ
+# from block_80.lib where the input transition must not change anything:
+# the clock's tree path and an input's capacitance. The values are made up;
+# only their layout follows the flow's timing models.
 
-def model(hold_rise, arc_row, clock_row="60.0,65.0,72.0", cap="0.5990"):
+def model(hold_rise, arc_row, clock_row="60.0,65.0,72.0", cap="0.5990", tree="0.00000"):
     return f'''library (m) {{
   delay_model                    : table_lookup;
   time_unit                      : "1ps";
@@ -24,6 +26,13 @@ def model(hold_rise, arc_row, clock_row="60.0,65.0,72.0", cap="0.5990"):
       direction : input;
       clock : true;
       capacitance : 0.4611;
+      timing() {{
+        timing_sense : positive_unate;
+        timing_type : min_clock_tree_path;
+        cell_rise(scalar) {{
+          values("{tree}");
+        }}
+      }}
     }}
     pin("a") {{
       direction : input;
@@ -76,7 +85,8 @@ def model(hold_rise, arc_row, clock_row="60.0,65.0,72.0", cap="0.5990"):
 CASES = {
     "block_5.lib": model("-3.0", "14.6,18.4,25.8"),
     "block_80.lib": model("-6.9", "26.6,31.2,38.8"),
-    "clock_arc_80.lib": model("-6.9", "26.6,31.2,38.8", clock_row="61.0,65.0,72.0"),
+    "clock_arc_80.lib": model("-6.9", "26.6,31.2,38.8", clock_row="61.0,64.0,73.0"),
+    "clock_tree_80.lib": model("-6.9", "26.6,31.2,38.8", tree="3.00000"),
     "capacitance_80.lib": model("-6.9", "26.6,31.2,38.8", cap="0.6100"),
 }
 

@@ -61,13 +61,18 @@ Open:
 
 - the top's run top_full_4 (flow and RTL of ffbaae0, ECO hold margin of e2672f8): global route without overflow at
   -15.5 ps, detailed route and ECO to 0 markers; the ECO's extracted figures are +13.5 ps setup at SS, -30.9 ps hold
-  at FF and 11 slew pins (the flow's own, not sign-off's). Its views stopped in the SS timing model, since the top's
-  input-to-output arcs change with the input transition and the model-joining script accepts changes only in checks,
-  so the top has no views or sign-off run yet (`runs/2026-12-23_top_full_4.rst`, sections 5 to 7). Its build
-  folder went with the replaced machine. The model-joining script now also joins those arcs (8982734), and run
+  at FF and 11 slew pins (the flow's own, not sign-off's). Its views stopped in the SS timing model, since seven
+  tables of the top's arcs from `clk_fabric` to its outputs change with the input transition and the model-joining
+  script accepted changes only in checks, so top_full_4 has no views or sign-off run (`runs/2026-12-23_top_full_4.rst`,
+  sections 5 to 7). Its build folder went with the replaced machine. Run
   top_full_5 rebuilds the top from an empty build folder with the same flow at the same thread count. Through
-  detailed route (0 violations) every stage figure of top_full_5 equals top_full_4's; its ECO, views and sign-off
-  run follow (`runs/2026-12-24_top_full_5.rst`)
+  detailed route (0 violations) and its ECO every stage figure of top_full_5 equals top_full_4's; its views were
+  written once the model-joining script took those tables at their largest values. A partial sign-off run
+  (`--only slack,clocks,electrical`, no sign-off) on its final database passes setup at SS and clock-pin slew, and
+  misses hold at FF (-30.9 ps, 17 endpoints, tile 8's inputs), slew (11 pins at SS, worst 355.5 ps) and port skew
+  (tile_rst_n_q[6], 189.2 ps against 62.5 ps). The twelve tile clock pins are spread over 167.6 ps at SS, tile 8
+  the latest; the tree step does not balance them among themselves (`runs/2026-12-24_top_full_5.rst`, sections 5
+  to 7). The whole sign-off run on top_full_5 has not been made
 - the top's whole sign-off run on top_full_3 (flow of f1c6001, tile_full_4's views) ends in SIGNOFF FAIL with 25 checks passed; it failed clocks and levels only on two pending rows that
   nothing failed under any more (port skew and the tile views), which are now removed, so every remaining miss is
   pending
@@ -103,7 +108,7 @@ figure is an estimate.
 | Sustained bank words | at least 3.0 a cycle | 3.357 (`bank_words_per_cycle`, 3 threads a tile) | top bench, ec4c3d8 | met |
 | Tile setup at SS, 1.25 ns | no negative slack | +3.0 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
 | Tile hold at FF | no negative slack | +9.4 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
-| Top setup and hold | no negative slack | -38.1 ps setup at SS (14 endpoints) and -1.7 ps hold at FF (1 endpoint), sign-off; flat timing -191.3 ps setup at SS and -5.2 ps hold at FF; top_full_4 before its ECO (flow's extraction): -40.7 ps setup, -68.0 ps hold | top_full_3, f1c6001 (runs/2026-12-23_top_full_3.rst); top_full_4, ffbaae0 (runs/2026-12-23_top_full_4.rst) | open |
+| Top setup and hold | no negative slack | -38.1 ps setup at SS (14 endpoints) and -1.7 ps hold at FF (1 endpoint), sign-off; flat timing -191.3 ps setup at SS and -5.2 ps hold at FF; top_full_4 before its ECO (flow's extraction): -40.7 ps setup, -68.0 ps hold| top_full_3, f1c6001 (runs/2026-12-23_top_full_3.rst); top_full_4, ffbaae0 (runs/2026-12-23_top_full_4.rst) | open |
 | Tile utilization | 58% | 58.42% placed | tile_full_3, 908aa84 | met |
 | Channels between tiles | at most 10 um | 5.292 um | top_full_2, dd6bf26 | met |
 | Uncertainty, derates, port delays | 40/75 ps setup, 8 ps hold, 5%, 1.0 ns in, 1.25 ns out | in the SDC of each mode; the sign-off sdc check passes on the tile | tile_full_4 | met |
