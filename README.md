@@ -108,7 +108,7 @@ figure is an estimate.
 | Sustained bank words | at least 3.0 a cycle | 3.357 (`bank_words_per_cycle`, 3 threads a tile) | top bench, ec4c3d8 | met |
 | Tile setup at SS, 1.25 ns | no negative slack | +3.0 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
 | Tile hold at FF | no negative slack | +9.4 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
-| Top setup and hold | no negative slack | -38.1 ps setup at SS (14 endpoints) and -1.7 ps hold at FF (1 endpoint), sign-off; flat timing -191.3 ps setup at SS and -5.2 ps hold at FF; top_full_4 before its ECO (flow's extraction): -40.7 ps setup, -68.0 ps hold| top_full_3, f1c6001 (runs/2026-12-23_top_full_3.rst); top_full_4, ffbaae0 (runs/2026-12-23_top_full_4.rst) | open |
+| Top setup and hold | no negative slack | -38.1 ps setup at SS (14 endpoints) and -1.7 ps hold at FF (1 endpoint), sign-off; flat timing -191.3 ps setup at SS and -5.2 ps hold at FF; top_full_4 before its ECO (flow's extraction): -40.7 ps setup, -68.0 ps hold| top_full_3, f1c6001 (runs/2026-12-23_top_full_3.rst); top_full_4, ffbaae0 (runs/2026-12-23_top_full_4.rst); top_full_5 partial sign-off run (`--only`, no sign-off): setup met, -30.9 ps hold at FF (17 endpoints) | open |; top_full_5, 8982734 (runs/2026-12-24_top_full_5.rst)
 | Tile utilization | 58% | 58.42% placed | tile_full_3, 908aa84 | met |
 | Channels between tiles | at most 10 um | 5.292 um | top_full_2, dd6bf26 | met |
 | Uncertainty, derates, port delays | 40/75 ps setup, 8 ps hold, 5%, 1.0 ns in, 1.25 ns out | in the SDC of each mode; the sign-off sdc check passes on the tile | tile_full_4 | met |
