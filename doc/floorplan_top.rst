@@ -648,32 +648,24 @@ transition and the output load; the top has none that changes.
 15. Open Items
 ==============
 
-The following items are open. The sign-off figures are those of
-``top_full_3`` (runs/2026-12-23_top_full_3.rst), the latest run of the top
-that the sign-off command judged; each miss stands in ``signoff/pending``.
+The following items are open. The figures are those of the partial
+sign-off run on ``top_full_5``'s final database (runs/2026-12-24_top_full_5.rst,
+section 6), which is no sign-off; each miss stands in ``signoff/pending``.
+Setup at SS and the clock-pin slew passed in that run.
 
 .. table:: Open items
 
    ==================================================  ===============================================================
    Item                                                State
    ==================================================  ===============================================================
-   Setup at SS                                         -38.1 ps on 14 endpoints, the result path from tile 0 into the
-                                                       collector, in top_full_3; the collector selects on ``ready_q``
-                                                       alone since ffbaae0, and top_full_4's ECO read +13.5 ps on its
-                                                       own extraction (not judged by sign-off)
-   Hold at FF                                          -1.7 ps on one tile scan input in top_full_3; -30.9 ps after
-                                                       top_full_4's ECO on its own extraction, whose endpoints were
-                                                       not listed (before the ECO the worst ran into a tile input)
-   Slew                                                16 pins over 320 ps at SS in top_full_3; 11 after top_full_4's
-                                                       ECO, which counts the tile inputs' new 320 ps limit
-   Clock-pin slew at TT                                63.8 ps against 60 ps on 4 tile reset registers in top_full_3;
-                                                       since ffbaae0 registers more than 25 um from their leaf buffer
-                                                       get a leaf buffer of their group
-   Flat timing across the hierarchy                    -191.3 ps setup and -5.2 ps hold on top_full_3, on a tile input
-                                                       driven with 1,311 ps of transition; the models of ffbaae0 carry
-                                                       the transition
-   First detailed-route iteration                      20,786 violations in top_full_4 against 3,309 in top_full_3; the
-                                                       cause is not analysed, the route ends at 0 either way
+   Tile clock pins                                     spread over 167.6 ps at SS, tile 8 the latest; the tree step
+                                                       balances the register tree against their mean only
+   Hold at FF                                          -30.9 ps on 17 endpoints, inputs of tile 8
+   Slew                                                11 pins over 320 ps at SS, worst 355.5 ps
+   Port skew                                           189.2 ps against 62.5 ps at SS on tile_rst_n_q[6], not analysed
+   Whole sign-off run, flat timing                     not yet run on top_full_5
+   First detailed-route iteration                      20,786 violations against 3,309 in top_full_3, spread over M2
+                                                       to M6 and every type; the route ends at 0
    ECO memory                                          about 41 GB in each router session of the ECO
    Antennas                                            ASAP7 has no antenna rules and the tile abstract no antenna values
    ==================================================  ===============================================================
