@@ -438,6 +438,14 @@ come out late: on placement parasitics ``tile_rst_n_q[5]`` is clocked
 120 ps after the mean core register, behind two buffers that the tree's
 wire repair put on the long upper net.
 
+In top_full_5 the upper net of ``tile_rst_n_q[6]``'s own leaf buffer came
+from far across the core, took four long-wire buffers and clocked the
+register 268.7 ps after the mean register once extracted. A group now hangs
+on the upper net of the leaf buffer of the same tree that is nearest to its
+first register; on placement parasitics that brought the register from
+216.2 to 136.7 ps after the mean register (runs/2026-12-24_top_clock_arrival.rst,
+section 3), which is still more than the port-skew limit of 62.5 ps.
+
 The tile tree ends in one buffer for each pair of neighbouring tiles, 70 to
 170 um from their clock pins. In run top_full_2 the routed wire into
 ``g_tile[5].u_tile/clk_core`` had 405.7 ps of slew at FF, and the tile
@@ -446,6 +454,20 @@ therefore gets a BUFx12f of its own, 1 um inside the core below the pin. On
 the clock tree of top_full_2 this brought the estimated slew at the tile
 pins at SS from up to 281.3 ps to about 22 ps, and in top_full_3 the
 estimated slew at the twelve tile pins was 18.8 to 21.9 ps at SS.
+
+The tile pins are not balanced among themselves. In top_full_5 neither the
+placement estimate nor a global-route estimate predicted the extracted
+arrival at the tile pins (the placement estimate was 1.0 to 81.4 ps late, by
+a different amount for each branch), and the pins were spread over 167.5 ps
+at SS once extracted. A balance on extracted parasitics, run on
+top_full_5's routed database in a scratch session, brought every tile pin
+to the latest and the register tree up to that pin plus the tile's
+insertion delay; setup at SS then fell to -131.3 ps on the bank response
+paths into tile 5, which had relied on their tile being clocked late
+(runs/2026-12-24_top_clock_arrival.rst, section 4). Those long paths and
+the short ones that miss hold come from the same registers, so the spread
+stays, and the hold misses are left to the ECO's hold buffers, for which
+the endpoints have more than 400 ps of setup slack.
 
 12. Placement and Clock Tree Results
 ====================================
@@ -658,11 +680,14 @@ Setup at SS and the clock-pin slew passed in that run.
    ==================================================  ===============================================================
    Item                                                State
    ==================================================  ===============================================================
-   Tile clock pins                                     spread over 167.6 ps at SS, tile 8 the latest; the tree step
-                                                       balances the register tree against their mean only
+   Tile clock pins                                     spread over 167.6 ps at SS, tile 8 the latest; a full balance
+                                                       on extracted parasitics broke setup (-131.3 ps), so the spread
+                                                       stays and hold is left to the ECO
    Hold at FF                                          -30.9 ps on 17 endpoints, inputs of tile 8
    Slew                                                11 pins over 320 ps at SS, worst 355.5 ps
-   Port skew                                           189.2 ps against 62.5 ps at SS on tile_rst_n_q[6], not analysed
+   Port skew                                           189.2 ps against 62.5 ps at SS on tile_rst_n_q[6], which lies
+                                                       far from the register tree; the nearest-leaf change leaves it
+                                                       136.7 ps late on placement parasitics
    Whole sign-off run, flat timing                     not yet run on top_full_5
    First detailed-route iteration                      20,786 violations against 3,309 in top_full_3, spread over M2
                                                        to M6 and every type; the route ends at 0

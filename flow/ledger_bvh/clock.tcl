@@ -104,6 +104,21 @@ proc balance_tiles {} {
 # split halfway. In top_full_3, tile_rst_n_q[8], 31 um from its leaf buffer
 # by place, still had 63.8 ps of clock slew at TT at the end of its branch,
 # so the span is 25 um.
+#
+# In top_full_5 the upper net of tile_rst_n_q[6]'s own leaf buffer lay far
+# across the core: the wire to the register's group took four long-wire
+# buffers, and the register was clocked 268.7 ps after the mean register at
+# SS (port skew limit 62.5). A group therefore hangs on the upper net of the
+# leaf buffer of the same tree that is nearest to its first register: on
+# placement parasitics tile_rst_n_q[6] then stood 136.7 ps after the mean
+# register, from 216.2, behind one long-wire buffer on that upper net. With
+# the group's leaf buffer beside that nearest leaf buffer instead of at the
+# group's centre, it stood 134.3 ps after, with 125 ps of slew at the end of
+# a 133 um leaf wire, so the leaf buffer stays at the group's centre.
+proc clock_tree_of {name} {
+    if {[regexp {^clkbuf_(?:leaf_[0-9]+|[0-9_]+)_(.+)$} $name -> tree]} { return $tree }
+    return ""
+}
 set clock_leaf_span_um  25
 set clock_leaf_group_um 20
 
@@ -116,6 +131,17 @@ proc split_long_leaves {} {
     set groups {}
     set split 0
     set far 0
+    # Leaf buffers of each tree, with their places and upper nets
+    set leaf_buffers [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match clkbuf_leaf_* $name]} continue
+        set tree [clock_tree_of $name]
+        set input [$inst findITerm A]
+        if {$tree eq "" || $input eq "NULL" || [$input getNet] eq "NULL"} continue
+        lassign [$inst getLocation] leaf_x leaf_y
+        dict lappend leaf_buffers $tree [list $leaf_x $leaf_y [$input getNet]]
+    }
     foreach flop [$block getInsts] {
         set clock [$flop findITerm CLK]
         if {$clock eq "NULL"} continue
@@ -143,23 +169,38 @@ proc split_long_leaves {} {
         }
         # Group: upper net, cell, first register's place, members
         set parent [[$driver findITerm A] getNet]
+        set tree [clock_tree_of [$driver getName]]
+        lassign [$driver getLocation] near_x near_y
+        if {[dict exists $leaf_buffers $tree]} {
+            set distance inf
+            foreach leaf [dict get $leaf_buffers $tree] {
+                lassign $leaf leaf_x leaf_y leaf_parent
+                set span [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$span < $distance} {
+                    set distance $span
+                    set parent $leaf_parent
+                    set near_x $leaf_x
+                    set near_y $leaf_y
+                }
+            }
+        }
         set placed 0
         for {set index 0} {$index < [llength $groups]} {incr index} {
             lassign [lindex $groups $index] group_parent group_master group_x group_y members
             if {$group_parent ne $parent || abs($x - $group_x) + abs($y - $group_y) > $reach} continue
             lappend members [list $flop $x $y]
-            lset groups $index [list $group_parent $group_master $group_x $group_y $members]
+            lset groups $index 4 $members
             set placed 1
             break
         }
         if {!$placed} {
-            lappend groups [list $parent $master $x $y [list [list $flop $x $y]]]
+            lappend groups [list $parent $master $x $y [list [list $flop $x $y]] $near_x $near_y]
         }
     }
 
     set index 0
     foreach group $groups {
-        lassign $group parent master group_x group_y members
+        lassign $group parent master group_x group_y members near_x near_y
         set pins {}
         set sum_x 0
         set sum_y 0
@@ -176,6 +217,9 @@ proc split_long_leaves {} {
         insert_buffer -buffer_cell $master -load_pins $pins \
             -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
             -buffer_name clock_leaf_buffer_$index -net_name clock_leaf_$index
+        puts [format "clock: group %d, %d registers on %s, whose nearest leaf buffer is %.1f um from the first" \
+            $index [llength $members] [$parent getName] \
+            [ord::dbu_to_microns [expr {abs($near_x - $group_x) + abs($near_y - $group_y)}]]]
         incr index
     }
     puts "clock: $far registers more than $clock_leaf_span_um um from their leaf buffer"
