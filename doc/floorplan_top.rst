@@ -670,10 +670,10 @@ transition and the output load; the top has none that changes.
 15. Open Items
 ==============
 
-The following items are open. The figures are those of the partial
+The following items are open. The figures are those of the whole
 sign-off run on ``top_full_5``'s final database (runs/2026-12-24_top_full_5.rst,
-section 6), which is no sign-off; each miss stands in ``signoff/pending``.
-Setup at SS and the clock-pin slew passed in that run.
+section 9), which ends in SIGNOFF OPEN; each miss stands in
+``signoff/pending``. Setup at SS and the clock-pin slew pass.
 
 .. table:: Open items
 
@@ -688,7 +688,8 @@ Setup at SS and the clock-pin slew passed in that run.
    Port skew                                           189.2 ps against 62.5 ps at SS on tile_rst_n_q[6], which lies
                                                        far from the register tree; the nearest-leaf change leaves it
                                                        136.7 ps late on placement parasitics
-   Whole sign-off run, flat timing                     not yet run on top_full_5
+   Whole sign-off run                                  SIGNOFF OPEN on top_full_5: 26 checks pass, every miss pending
+   Flat timing, top scan shift                         not yet run on top_full_5
    First detailed-route iteration                      20,786 violations against 3,309 in top_full_3, spread over M2
                                                        to M6 and every type; the route ends at 0
    ECO memory                                          about 41 GB in each router session of the ECO

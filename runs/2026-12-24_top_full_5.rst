@@ -186,6 +186,36 @@ against them. It was not made in this run.
 8. Not Run
 ==========
 
-- The whole sign-off run on ``top_full_5``, flat timing, the top's scan
-  shift and the layout picture.
+- Flat timing, the top's scan shift and the layout picture on
+  ``top_full_5``.
 - ``--record`` for the top.
+
+9. Whole Sign-off Run
+=====================
+
+The whole sign-off run on the final database, with the tile views of
+``tile_full_5``, at commit b79cb71 (pending rows as in that commit),
+started at 14:20 in a later session on the same machine and build folder::
+
+   signoff run signoff/ledger_bvh.toml -j 8
+
+ended at 16:27 with::
+
+   SIGNOFF OPEN ledger_bvh (not signed off): 26 passed; open: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every miss falls under a pending row, and no row stands without a miss.
+The misses are those of the partial run of section 6, in both modes:
+hold at FF -30.9 ps (17 endpoints; +26.0 ps at SS, +6.9 ps at TT), slew
+(11 pins at SS, worst 355.5 ps at ``place40662/A``; 1 at TT and FF) and
+port skew (189.2 ps at SS on ``tile_rst_n_q[6]_reg``, 173.3 at TT, 164.6
+at FF). Setup at SS is +13.5 ps in the functional mode and +237.6 ps in
+the shift mode.
+
+Passed, among others: lvs, drc (3 of 3), routing (6 of 6), grid, ir
+(1.29% worst, 9.0 mV, static with the supplies on the M9 pin shapes),
+power (202.4 mW, 156.3 mW of it in the macros), macros, crossings, equiv,
+gatesim, placement, parasitics, corners, sdc, constrained, exceptions,
+structure, size, rtl, mutants, coverage, bench, design, levels, lock and
+goals. The run reads 48,610 placed cells at the top and 400,567 over both
+levels. The check times were 4,289 s for electrical and slack, 4,887 s for
+clocks, 6,335 s for ir and 7,511 s for routing.

@@ -89,3 +89,4 @@ top_full_5,8982734,top,cts,3.0,0.0,10.0,n/a,n/a,6472.7,45339
 top_full_5_repair,8982734,top,global_route,-15.5,-37.9,10.0,0,n/a,7181.4,47843
 top_full_5,8982734,top,detailed_route,-19.1,-41.5,10.0,0,0,7181.4,47843
 top_full_5_eco,8982734,top,eco,13.5,0.0,-30.9,0,0,n/a,48610
+top_full_5_signoff,8982734,top,signoff,13.5,0.0,-30.9,n/a,0,6830.1,48610

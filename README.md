@@ -72,7 +72,18 @@ Open:
   misses hold at FF (-30.9 ps, 17 endpoints, tile 8's inputs), slew (11 pins at SS, worst 355.5 ps) and port skew
   (tile_rst_n_q[6], 189.2 ps against 62.5 ps). The twelve tile clock pins are spread over 167.6 ps at SS, tile 8
   the latest; the tree step does not balance them among themselves (`runs/2026-12-24_top_full_5.rst`, sections 5
-  to 7). The whole sign-off run on top_full_5 has not been made
+  to 7). The whole sign-off run on top_full_5 (`signoff run signoff/ledger_bvh.toml -j 8`, 2 h 7 min) ends in
+  SIGNOFF OPEN: 26 checks pass, and slack, clocks and electrical miss only under their pending rows (the same three
+  misses; setup at SS +13.5 ps, IR drop 1.29%, power 202.4 mW; section 9). Not signed off
+- the tile clock pins' spread and the hold misses at tile 8 (`runs/2026-12-24_top_clock_arrival.rst`): neither the
+  placement nor a global-route estimate predicts the extracted arrivals (up to 81.4 ps apart, by branch), and a
+  balance on extracted parasitics, tried on top_full_5's routed database, broke setup on the bank response paths
+  (-131.3 ps), which rely on distant tiles being clocked late, so the spread stays. The hold endpoints met the ECO's
+  10 ps margin on its estimates and miss once extracted; the ECO's slew repair also undoes the hold of one endpoint.
+  A hold round on the routed, extracted top is the next step. The tree step now feeds far register groups from the
+  nearest leaf buffer's upper net (235b74f), which on placement parasitics takes tile_rst_n_q[6] from 216.2 to
+  136.7 ps behind the mean register, still over the 62.5 ps port-skew limit; no stage after the tree step has run
+  with it
 - the top's whole sign-off run on top_full_3 (flow of f1c6001, tile_full_4's views) ends in SIGNOFF FAIL with 25 checks passed; it failed clocks and levels only on two pending rows that
   nothing failed under any more (port skew and the tile views), which are now removed, so every remaining miss is
   pending
@@ -108,16 +119,16 @@ figure is an estimate.
 | Sustained bank words | at least 3.0 a cycle | 3.357 (`bank_words_per_cycle`, 3 threads a tile) | top bench, ec4c3d8 | met |
 | Tile setup at SS, 1.25 ns | no negative slack | +3.0 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
 | Tile hold at FF | no negative slack | +9.4 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
-| Top setup and hold | no negative slack | -38.1 ps setup at SS (14 endpoints) and -1.7 ps hold at FF (1 endpoint), sign-off; flat timing -191.3 ps setup at SS and -5.2 ps hold at FF; top_full_4 before its ECO (flow's extraction): -40.7 ps setup, -68.0 ps hold| top_full_3, f1c6001 (runs/2026-12-23_top_full_3.rst); top_full_4, ffbaae0 (runs/2026-12-23_top_full_4.rst); top_full_5 partial sign-off run (`--only`, no sign-off): setup met, -30.9 ps hold at FF (17 endpoints) | open |; top_full_5, 8982734 (runs/2026-12-24_top_full_5.rst)
+| Top setup and hold | no negative slack | +13.5 ps setup at SS and -30.9 ps hold at FF (17 endpoints, inputs of tile 8), sign-off; flat timing -191.3 ps setup at SS and -5.2 ps hold at FF on top_full_3 (not yet run on top_full_5) | top_full_5, 8982734 (runs/2026-12-24_top_full_5.rst, section 9); flat timing top_full_3, f1c6001 (runs/2026-12-23_top_full_3.rst) | open |
 | Tile utilization | 58% | 58.42% placed | tile_full_3, 908aa84 | met |
 | Channels between tiles | at most 10 um | 5.292 um | top_full_2, dd6bf26 | met |
 | Uncertainty, derates, port delays | 40/75 ps setup, 8 ps hold, 5%, 1.0 ns in, 1.25 ns out | in the SDC of each mode; the sign-off sdc check passes on the tile | tile_full_4 | met |
 | SLVT share | at most 32% per level | tile 4.2%, top 7.7% | tile_full_4, top_full_3 | met |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.684% (worst rail); top 1.74% VDD, 1.79% VSS, with ideal supplies on the M9 pins | tile_full_4, top_full_3 | met |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.684% (worst rail); top 1.29% worst rail (9.0 mV), with ideal supplies on the M9 pins | tile_full_4; top_full_5 (runs/2026-12-24_top_full_5.rst, section 9) | met |
 | Scan chains | 8 per tile, 12 at the top, at most 600 flops | tile 8 of 501 to 502, top 12 of 310 to 444; shift passes on the final netlists | tile_full_3, top_full_3 | met |
 | Coverage | 90% of lines and branches | tile 99.4% and 99.2%, top 99.8% and 99.5% | ec4c3d8 | met |
 | Mutants | 85% of all, 70% in control logic | tile 28 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (survivors in runs/2026-12-22_mutants.rst) | ec4c3d8 | met |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top SIGNOFF FAIL: 25 checks pass, slack, electrical and clocks miss (each in `signoff/pending`), two stale pending rows removed | tile_full_4, top_full_3 | tile met, top open |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top SIGNOFF OPEN: 26 checks pass, slack (hold at FF -30.9 ps), electrical (slew, 11 pins) and clocks (port skew 189.2 ps) miss, each in `signoff/pending` | tile_full_5, 8982734 (runs/2026-12-24_tile_full_5.rst); top_full_5, 8982734 (runs/2026-12-24_top_full_5.rst, section 9) | tile met, top open |
 
 ## Documents
 
