@@ -186,9 +186,9 @@ against them. It was not made in this run.
 8. Not Run
 ==========
 
-- Flat timing, the top's scan shift and the layout picture on
-  ``top_full_5``.
 - ``--record`` for the top.
+- Flat timing, the top's scan shift and the layout picture were run later,
+  in the session of section 9 (section 10).
 
 9. Whole Sign-off Run
 =====================
@@ -219,3 +219,34 @@ structure, size, rtl, mutants, coverage, bench, design, levels, lock and
 goals. The run reads 48,610 placed cells at the top and 400,567 over both
 levels. The check times were 4,289 s for electrical and slack, 4,887 s for
 clocks, 6,335 s for ir and 7,511 s for routing.
+
+10. Flat Timing, Scan Shift and Layout Picture
+==============================================
+
+After the sign-off run, in the same session, on the final databases of
+``tile_full_5`` and ``top_full_5``::
+
+   make flat-timing CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final CHECK_THREADS=2
+   make scan-shift BLOCK=ledger_bvh CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final CHECK_THREADS=4
+
+Flat timing (492,907 instances, propagated clocks, each level's SPEF)
+fails, on hold at FF only::
+
+   FLAT-TIMING FAIL func  ff  setup WNS     337.0 ps  TNS         0.0 ps  hold WNS    -42.4 ps  TNS    -585.8 ps
+   FLAT-TIMING PASS func  ss  setup WNS       1.0 ps  TNS         0.0 ps  hold WNS     22.4 ps  TNS       0.0 ps
+   FLAT-TIMING FAIL shift ff  setup WNS     585.9 ps  TNS         0.0 ps  hold WNS    -42.4 ps  TNS    -585.8 ps
+   FLAT-TIMING PASS shift ss  setup WNS     237.6 ps  TNS         0.0 ps  hold WNS     22.4 ps  TNS       0.0 ps
+
+The worst hold endpoints are inside tile 8, on the path that sign-off reads
+at the tile pin: ``g_tile[8].u_tile/u_node_loop.response_q[69]_reg/D``
+-42.4 ps and ``g_tile[8].u_tile/buffer_word[69]_reg/D`` -35.2 ps, then tile
+scan inputs of tiles 11 and 2 (-21.2 to -17.3 ps). Flat hold is 11.5 ps
+worse than sign-off's -30.9 ps at the tile pin. Setup at SS passes flat
+(+1.0 ps), where top_full_3 read -191.3 ps.
+
+The scan shift simulation passes at both levels: 12 top chains of 310 to
+444 flip-flops and 96 tile chains of 501 to 502, each shifting as traced
+(built in 533 s).
+
+The layout picture of the final top is ``runs/2026-12-24_top_full_5.png``
+(``flow/lib/snapshot.tcl`` and ``flow/lib/png8.py``, 4 threads).

@@ -97,12 +97,11 @@ Open:
   Recheck markers (trimmed loops through SE-pin M2 bars) after the router's rule check of the whole block found no
   marker near them. That rule check lists 762 markers elsewhere, which the stage does not judge; the sign-off
   routing check does
-- flat timing across the hierarchy on top_full_3 fails: setup at SS -191.3 ps (TNS -2,916.2 ps) and hold at FF
-  -5.2 ps, where the sign-off run read -38.1 ps and -1.7 ps. Its worst path enters tile 0 through a response pin
-  that the top drove with 1,311 ps of transition, which the tile's timing model, with one value per input check and
-  no input limit, did not show (`runs/2026-12-23_top_full_3.rst`, section 10). The models of ffbaae0 give each input
-  check as a table over the input transition, up to a limit of 320 ps. The top's signed-off figures are not yet in
-  `runs/signoff.csv` (`--record` waits for a run with nothing but pending misses)
+- flat timing across the hierarchy on top_full_5 fails on hold at FF only: -42.4 ps (TNS -585.8 ps) inside tile 8,
+  on the path that sign-off reads at the tile pin (-30.9 ps); setup at SS passes at +1.0 ps, where top_full_3 read
+  -191.3 ps before the models gave each input check as a table over the input transition
+  (`runs/2026-12-24_top_full_5.rst`, section 10). The top's figures are not yet in `runs/signoff.csv`: top_full_5's
+  whole run is the first with nothing but pending misses, and the run with `--record` has not been made
 - `make signoff` has not yet been run end to end in one invocation; both levels were built by the make targets it
   calls, and only the tile has been rebuilt and signed off from a clean clone
 
@@ -119,13 +118,13 @@ figure is an estimate.
 | Sustained bank words | at least 3.0 a cycle | 3.357 (`bank_words_per_cycle`, 3 threads a tile) | top bench, ec4c3d8 | met |
 | Tile setup at SS, 1.25 ns | no negative slack | +3.0 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
 | Tile hold at FF | no negative slack | +9.4 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
-| Top setup and hold | no negative slack | +13.5 ps setup at SS and -30.9 ps hold at FF (17 endpoints, inputs of tile 8), sign-off; flat timing -191.3 ps setup at SS and -5.2 ps hold at FF on top_full_3 (not yet run on top_full_5) | top_full_5, 8982734 (runs/2026-12-24_top_full_5.rst, section 9); flat timing top_full_3, f1c6001 (runs/2026-12-23_top_full_3.rst) | open |
+| Top setup and hold | no negative slack | +13.5 ps setup at SS and -30.9 ps hold at FF (17 endpoints, inputs of tile 8), sign-off; flat timing +1.0 ps setup at SS and -42.4 ps hold at FF (inside tile 8) | top_full_5, 8982734 (runs/2026-12-24_top_full_5.rst, sections 9 and 10) | open |
 | Tile utilization | 58% | 58.42% placed | tile_full_3, 908aa84 | met |
 | Channels between tiles | at most 10 um | 5.292 um | top_full_2, dd6bf26 | met |
 | Uncertainty, derates, port delays | 40/75 ps setup, 8 ps hold, 5%, 1.0 ns in, 1.25 ns out | in the SDC of each mode; the sign-off sdc check passes on the tile | tile_full_4 | met |
 | SLVT share | at most 32% per level | tile 4.2%, top 7.7% | tile_full_4, top_full_3 | met |
 | Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.684% (worst rail); top 1.29% worst rail (9.0 mV), with ideal supplies on the M9 pins | tile_full_4; top_full_5 (runs/2026-12-24_top_full_5.rst, section 9) | met |
-| Scan chains | 8 per tile, 12 at the top, at most 600 flops | tile 8 of 501 to 502, top 12 of 310 to 444; shift passes on the final netlists | tile_full_3, top_full_3 | met |
+| Scan chains | 8 per tile, 12 at the top, at most 600 flops | tile 8 of 501 to 502, top 12 of 310 to 444; shift passes on the final netlists | tile_full_5, top_full_5 (runs/2026-12-24_top_full_5.rst, section 10) | met |
 | Coverage | 90% of lines and branches | tile 99.4% and 99.2%, top 99.8% and 99.5% | ec4c3d8 | met |
 | Mutants | 85% of all, 70% in control logic | tile 28 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (survivors in runs/2026-12-22_mutants.rst) | ec4c3d8 | met |
 | Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top SIGNOFF OPEN: 26 checks pass, slack (hold at FF -30.9 ps), electrical (slew, 11 pins) and clocks (port skew 189.2 ps) miss, each in `signoff/pending` | tile_full_5, 8982734 (runs/2026-12-24_tile_full_5.rst); top_full_5, 8982734 (runs/2026-12-24_top_full_5.rst, section 9) | tile met, top open |
