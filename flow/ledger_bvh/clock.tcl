@@ -41,6 +41,107 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "clock: [llength $sram_clock_pins] SRAM clock pins kept out of the tree"
 
 # ----------------------------------------------------------------------------
+# Lone registers
+# ----------------------------------------------------------------------------
+
+# Placement put tile_rst_n_q[6] in the core's lower left corner beside the
+# reset pin of tile 6, 136 um from the nearest register of its clock. Any
+# branch of the tree that reaches it there is a long wire with long-wire
+# buffers: in top_full_5 it was clocked 189.2 ps after the mean register at
+# SS (port skew limit 62.5), and fed from the nearest leaf buffer's upper
+# net it still stood 136.7 ps after on placement parasitics. A register with
+# no other register on its clock net within clock_lone_um is therefore
+# moved, before the tree is built, to beside the nearest register of that
+# net that is not lone itself, and the legalizer after the tree gives it a
+# free site there. Its data
+# wires grow instead; the repairs after the tree buffer them. In a first
+# try every lone register moved, tile_rst_n_q[5] by 283.9 um, and the reset
+# input of tile 5 then missed setup by 58.8 ps before the repair after the
+# tree. A lone register further than clock_lone_reach_um from the nearest
+# register of its net stays, on a leaf buffer of its own (split_long_leaves
+# below); tile_rst_n_q[0], [4] and [5] met the port skew limit that way in
+# top_full_5.
+set clock_lone_um       60
+set clock_lone_reach_um 100
+
+proc gather_lone_registers {} {
+    global clock_lone_um clock_lone_reach_um
+    set block [ord::get_db_block]
+    set reach [expr {int($clock_lone_um * [$block getDbUnitsPerMicron])}]
+    set far [expr {int($clock_lone_reach_um * [$block getDbUnitsPerMicron])}]
+    set bins [dict create]
+    set registers {}
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        if {[$inst getPlacementStatus] ni {PLACED}} continue
+        set net [[$clock getNet] getName]
+        lassign [$inst getLocation] x y
+        dict lappend bins $net,[expr {$x / $reach}],[expr {$y / $reach}] [list $inst $x $y]
+        lappend registers [list $inst $net $x $y]
+    }
+    # Lone registers first, so that none is moved onto another lone one
+    set lone_registers {}
+    set settled {}
+    foreach register $registers {
+        lassign $register inst net x y
+        set bin_x [expr {$x / $reach}]
+        set bin_y [expr {$y / $reach}]
+        set lone 1
+        for {set dx -1} {$lone && $dx <= 1} {incr dx} {
+            for {set dy -1} {$lone && $dy <= 1} {incr dy} {
+                set key $net,[expr {$bin_x + $dx}],[expr {$bin_y + $dy}]
+                if {![dict exists $bins $key]} continue
+                foreach other [dict get $bins $key] {
+                    lassign $other other_inst other_x other_y
+                    if {$other_inst eq $inst} continue
+                    if {abs($other_x - $x) + abs($other_y - $y) <= $reach} { set lone 0; break }
+                }
+            }
+        }
+        if {$lone} { lappend lone_registers $register } else { lappend settled $register }
+    }
+    # Each goes beside the nearest settled register of its net. Put onto it
+    # in a first try, tile_rst_n_q[6] shared its place with
+    # u_ingress_fifo.core_up_q_reg, the builder warned that it found no path
+    # to that register's clock pin (CTS-0179), and the step ended without a
+    # message after the delay buffers.
+    set moved 0
+    set beside [dict create]
+    foreach register $lone_registers {
+        lassign $register inst net x y
+        set nearest ""
+        set distance inf
+        foreach other $settled {
+            lassign $other other_inst other_net other_x other_y
+            if {$other_net ne $net} continue
+            set span [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$span < $distance} {
+                set distance $span
+                set nearest $other
+            }
+        }
+        if {$nearest eq ""} continue
+        lassign $nearest other_inst other_net other_x other_y
+        if {$distance > $far} {
+            puts [format "clock: lone register %s stays, %.1f um from %s" [$inst getName] \
+                [ord::dbu_to_microns $distance] [$other_inst getName]]
+            continue
+        }
+        # Registers moved to the same one line up beside it
+        set offset [[$other_inst getMaster] getWidth]
+        if {[dict exists $beside $other_inst]} { set offset [dict get $beside $other_inst] }
+        $inst setLocation [expr {$other_x + $offset}] $other_y
+        dict set beside $other_inst [expr {$offset + [[$inst getMaster] getWidth]}]
+        incr moved
+        puts [format "clock: lone register %s moved %.1f um to beside %s" [$inst getName] \
+            [ord::dbu_to_microns $distance] [$other_inst getName]]
+    }
+    puts "clock: $moved lone registers moved to beside the nearest register of their clock"
+}
+gather_lone_registers
+
+# ----------------------------------------------------------------------------
 # Tiles against the register tree
 # ----------------------------------------------------------------------------
 
@@ -121,6 +222,7 @@ proc clock_tree_of {name} {
 }
 set clock_leaf_span_um  25
 set clock_leaf_group_um 20
+set clock_max_wire_um   100
 
 proc split_long_leaves {} {
     global clock_leaf_span_um clock_leaf_group_um cts_buffers
@@ -318,10 +420,18 @@ proc clock_tree_finish {} {
     }
 
     # The long wires to the tiles are buffered before the balance, because
-    # that moves the tile pins by about 170 ps.
+    # that moves the tile pins by about 170 ps. In top_full_5 the builder's
+    # wire length left nets of about 250 um into the tile clock buffers of
+    # tiles 8 and 11: extracted, 211 and 191 ps of slew and 70 and 64 ps of
+    # wire delay at FF. Wire delay does not shrink from SS to FF as a cell's
+    # does, so those tiles were clocked late at FF against the registers
+    # balanced at SS; the worst hold miss of the top's sign-off run (an
+    # input of tile 8, -30.9 ps) and the worst scan input miss (tile 11,
+    # -5.8 ps) were behind those two branches. Clock wires are therefore cut
+    # at clock_max_wire_um.
     split_long_leaves
     buffer_tile_clocks
     set_propagated_clock [all_clocks]
-    repair_clock_nets
+    repair_clock_nets -max_wire_length $::clock_max_wire_um
     balance_tiles
 }

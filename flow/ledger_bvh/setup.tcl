@@ -178,6 +178,14 @@ set eco_hold_target_ps   6
 # global-route stage leaves hold at +10 ps, and the 3,889 cells added then
 # overflowed the incremental global route.
 set eco_hold_margin_ps   10
+# In top_full_5 the ECO met that margin on its estimates, and inputs of
+# tiles then missed hold by up to 5.8 ps once routed and extracted (a loss
+# of at least 15.8 ps), SRAM write data by up to 2.3 ps (at least 12.3). The
+# hold repairs therefore see the SDC's 8 ps of hold uncertainty raised to
+# 18 ps at the tile clock pins and to 13 ps at the SRAM clock pins. On
+# top_full_5's routed database the ECO's repair session then inserted 189
+# hold buffers against 148.
+set eco_hold_pin_uncertainty_ps [dict create {g_tile*/clk_core} 18 {*u_macro/clk} 13]
 # Vt swaps take setup to this margin, and hold buffers may not take it
 # below: the tile's figure, where extraction read a new net 23 ps slower
 # than its global-route estimate.

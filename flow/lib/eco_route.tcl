@@ -115,6 +115,21 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 \
         -max_buffer_percent 5 -skip_buffer_removal
 }
+
+# A block may ask more hold margin at some clock pins than the global
+# margin (eco_hold_pin_uncertainty_ps: pin pattern and hold uncertainty in
+# ps, in place of the SDC's at those pins), where the nets that the repair
+# adds read slower on their global-route estimate than once extracted. It
+# holds for both hold repairs and is taken off before the reports.
+set hold_pins {}
+if {[info exists eco_hold_pin_uncertainty_ps]} {
+    dict for {pattern value} $eco_hold_pin_uncertainty_ps {
+        set pins [get_pins $pattern]
+        set_clock_uncertainty -hold $value $pins
+        lappend hold_pins $pins
+        puts "eco: hold uncertainty $value ps at [llength $pins] pins $pattern"
+    }
+}
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_target_ps} {
     repair_timing -hold -setup_margin $eco_setup_margin_ps -hold_margin $eco_hold_margin_ps \
         -max_buffer_percent 5
@@ -129,6 +144,21 @@ if {[info exists eco_repair_dont_use]} {
 repair_design
 if {[info exists eco_repair_dont_use]} {
     unset_dont_use [get_lib_cells $eco_repair_dont_use]
+}
+
+# The slew repair buffers long nets and so speeds some paths up: in
+# top_full_5 it took hold from +10.0 to -20.1 ps on one input of tile 8,
+# which missed by 30.9 ps once extracted. Hold is repaired again when the
+# slew repair left it under the target. The tile's slew repair left hold
+# at +10.0 ps (tile_full_5), so the tile does not come here.
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_target_ps} {
+    puts [format "eco: hold %.1f ps after the slew repair, repaired again" \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    repair_timing -hold -setup_margin $eco_setup_margin_ps -hold_margin $eco_hold_margin_ps \
+        -max_buffer_percent 5
+}
+foreach pins $hold_pins {
+    unset_clock_uncertainty -hold $pins
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,144 @@
+.. ----------------------------------------------------------------------------
+.. 2026-12-24_top_full_6.rst: sixth full run of ledger_bvh
+.. ----------------------------------------------------------------------------
+
+==================================
+ledger_bvh Sixth Full Run
+==================================
+
+1. Run
+======
+
+Run ``top_full_6`` starts from ``top_full_5``'s placement (the same
+``3_place.odb``; synthesis, floorplan and placement were not run again) and
+runs the tree step and every later stage with the flow of this record's
+commit, by ``make top-views FLOW_THREADS=8 TILE_STAGE=6_final``, on the
+tile views of ``tile_full_5``. Against ``top_full_5``
+(runs/2026-12-24_top_full_5.rst) the flow differs in three places, each
+from a finding of section 2:
+
+- ``flow/ledger_bvh/clock.tcl``, before the tree: a register with no other
+  register of its clock net within 60 um is moved to beside the nearest
+  register of that net that has one, when that register is at most 100 um
+  away (``gather_lone_registers``);
+- ``flow/ledger_bvh/clock.tcl``, after the tree: the long-wire repair of the
+  clock nets cuts wires at 100 um (``clock_max_wire_um``) instead of the
+  resizer's own 151 um;
+- ``flow/lib/eco_route.tcl`` and ``flow/ledger_bvh/setup.tcl``: the ECO's
+  hold repairs see a hold uncertainty of 18 ps at the tile clock pins and
+  13 ps at the SRAM clock pins (8 ps in the SDC), and hold is repaired a
+  second time when the slew repair leaves it under the target.
+
+Between 17:20 and 18:34 the tree step was started three times: the first
+put ``tile_rst_n_q[6]`` onto ``u_ingress_fifo.core_up_q_reg`` and the tree
+step ended without a message after its delay buffers; the second moved
+every lone register, ``tile_rst_n_q[5]`` by 283.9 um, and the reset input of
+tile 5 then missed setup by 58.8 ps before the repair (it was stopped); the
+third added the 100 um wire cut and was stopped for it. The fourth, the
+run of this record, started at 18:34.
+
+2. Findings on top_full_5
+=========================
+
+Three sessions of ``openroad`` read copies of ``top_full_5``'s databases
+(scratch scripts in the build folder, not committed; 4 threads each).
+
+2.1 The hold misses
+-------------------
+
+On the final database with its SPEF, 10 endpoints have hold slack under
+0 ps at FF (the sign-off run counts 17, over both modes' paths; the probe
+read the functional mode only). One misses by 30.9 ps; the other nine by
+0.3 to 5.8 ps::
+
+   -30.9  g_tile[8].u_tile/rsp_data[69]     from g_bank[0].u_bank.response_q[69]_reg
+   -5.8   g_tile[11].u_tile/scan_in[4]      from scan_tile_in[92]
+   -4.5   g_tile[11].u_tile/scan_in[0]      from scan_tile_in[88]
+   -3.5   g_tile[8].u_tile/scan_in[5]       from scan_tile_in[69]
+   -2.4   g_tile[2].u_tile/scan_in[4]       from scan_tile_in[20]
+   -2.3   g_bank[0]...g_half[1].u_sram.u_macro/wd_in[34]
+   -1.9   g_tile[3].u_tile/scan_in[7]       from scan_tile_in[31]
+   -1.0   g_tile[10].u_tile/scan_in[4]      from scan_tile_in[84]
+   -0.6   g_bank[0]...g_half[0].u_sram.u_macro/wd_in[34]
+   -0.3   g_tile[11].u_tile/scan_in[6]      from scan_tile_in[94]
+
+The worst path reaches tile 8's clock pin at FF at 417.4 ps; its last two
+stages are a net of 50.1 fF from ``wire48021`` (BUFx16f) into
+``tile_clock_buffer_1047999``, with 211.0 ps of slew and 69.9 ps of wire
+delay at FF, behind another of 27.7 ps. The worst scan input path reaches
+tile 11 through a net of the same kind (191.4 ps of slew, 63.6 ps of wire
+delay at FF), and its data path already holds seven hold buffers of about
+11.3 ps each. Wire delay does not shrink from SS to FF as a cell's does, so
+a tile behind such a branch is clocked late at FF against registers
+balanced at SS.
+
+The ECO's own report of the repair session (``eco_repair.rpt``) shows the
+worst path at -20.1 ps on its estimates, after the slew repair: the
+estimate read the last two nets of the data path 5.1 and 3.7 ps slower
+than extraction did.
+
+2.2 The ECO's repair session, repeated
+--------------------------------------
+
+The repair session of ``flow/lib/eco_route.tcl`` was run up to its
+legalization on ``top_full_5``'s ``5_2_eco_placed.odb`` and ``5_route``
+SPEF, with the hold slack at FF counted by endpoint kind between its steps
+(``tile``: a tile input; ``SRAM``: an SRAM input; ``other``: the top's
+registers and outputs)::
+
+   endpoints by hold slack at FF   < 0    0-10   10-15   15-20
+   before the repair      tile     158      42      38      51
+                          SRAM      18     109     293     387
+                          other      2      56     585   2,054
+   after the hold repair  tile       0       0     118     124
+   (148 buffers)          SRAM       0       0     310     413
+                          other      0       0     605   2,131
+   after the slew repair  tile       1       0     118     124
+
+With the hold uncertainty raised at the tile and SRAM clock pins as in
+section 1, the first hold repair found 767 endpoints and inserted 189 hold
+buffers (148 without); the slew repair took the worst hold to -30.1 ps on
+the raised figures, and the second hold repair brought it back to
++10.0 ps, with ``g_tile[8].u_tile/rsp_data[69]`` at +28.0 ps on the SDC's
+own uncertainty. A copy that also gave the slew repair a 10% margin
+buffered 582 nets instead of 68 and still left 20 pins over the limit on
+its estimates, so the margin is not in the flow.
+
+2.3 The slew misses
+-------------------
+
+The 11 pins over 320 ps at SS are the inputs of ten placement buffers
+(``place40662/A``, 355.5 ps, the worst) and one tile input
+(``g_tile[3].u_tile/dsp_data[37]``, 323.5 ps). The probe that was to list
+each net's driver, span and wire length printed nothing after the list, and
+its cause was not found; the nets were not analysed further.
+
+3. Tree Step
+============
+
+The tree step ran from 18:34 to 18:58. Its own lines::
+
+   clock: lone register tile_rst_n_q[0]_reg stays, 137.5 um from tile_rst_n_q[1]_reg
+   clock: lone register tile_rst_n_q[3]_reg moved 85.4 um to beside u_arbiter.slot_addr_q[2][16]_reg
+   clock: lone register tile_rst_n_q[4]_reg stays, 148.2 um from g_bank[3].u_bank.low_half_q[108]_reg
+   clock: lone register tile_rst_n_q[5]_reg stays, 283.9 um from g_bank[3].u_bank.low_half_q[108]_reg
+   clock: lone register tile_rst_n_q[6]_reg moved 90.9 um to beside u_ingress_fifo.core_up_q_reg
+   clock: 131 registers more than 25 um from their leaf buffer, fed in 33 groups
+   [INFO RSZ-0048] Inserted 42 buffers in 19 nets.      (the 100 um clock wire cut)
+   [INFO RSZ-0032] Inserted 1289 hold buffers.
+
+Its figures: setup +1.5 ps at SS, hold +10.0 ps at FF, 44,521 cells
+(``top_full_5``: +3.0 ps, +10.0 ps, 45,339 cells). On placement parasitics
+(the tree step's own, M5's RC for clock nets), read from ``4_cts.odb`` by
+``openroad`` after the stage::
+
+   mean of 5,100 register clock pins     SS 747.0   FF 423.4
+   tile clock pins                       SS 476.7 to 578.2 (spread 101.5)
+   tile clock buffer inputs, slew at SS  38.7 to 60.8 ps
+   tile_rst_n_q[6]_reg/CLK               SS 850.9   FF 490.4
+
+``tile_rst_n_q[6]`` stands 103.9 ps after the mean register on these
+parasitics (136.7 ps with the tree step of 235b74f, 216.2 ps with that of
+``top_full_5``). It is the only one of the top's port registers among the
+tile reset registers (its scan input is the port ``scan_in[0]``); the
+port-skew limit is 62.5 ps, so the miss is expected to remain.
