@@ -446,6 +446,17 @@ first register; on placement parasitics that brought the register from
 216.2 to 136.7 ps after the mean register (runs/2026-12-24_top_clock_arrival.rst,
 section 3), which is still more than the port-skew limit of 62.5 ps.
 
+Since top_full_6 a register with no other register of its clock net within
+60 um is moved, before the tree is built, to beside the nearest register of
+that net that has such a neighbour, if that one is at most 100 um away; the
+legalizer after the tree gives it a free site. In top_full_6 this moved
+``tile_rst_n_q[3]`` by 85.4 um and ``tile_rst_n_q[6]`` by 90.9 um, and
+``tile_rst_n_q[6]`` then stood 103.9 ps after the mean of all registers and
+29.4 ps after the mean of the ``clk_core`` registers on placement parasitics
+(runs/2026-12-24_top_full_6.rst, section 3). A move of every lone register,
+tried first, took ``tile_rst_n_q[5]`` 283.9 um away, and the reset input of
+tile 5 missed setup by 58.8 ps before the repair.
+
 The tile tree ends in one buffer for each pair of neighbouring tiles, 70 to
 170 um from their clock pins. In run top_full_2 the routed wire into
 ``g_tile[5].u_tile/clk_core`` had 405.7 ps of slew at FF, and the tile
@@ -454,6 +465,18 @@ therefore gets a BUFx12f of its own, 1 um inside the core below the pin. On
 the clock tree of top_full_2 this brought the estimated slew at the tile
 pins at SS from up to 281.3 ps to about 22 ps, and in top_full_3 the
 estimated slew at the twelve tile pins was 18.8 to 21.9 ps at SS.
+
+The nets into those buffers were still long. In top_full_5 the wires into
+the clock buffers of tiles 8 and 11 were about 250 um long (50 fF): once
+extracted they had 211 and 191 ps of slew and 70 and 64 ps of wire delay at
+FF, and the worst hold miss of the sign-off run (an input of tile 8) and the
+worst scan input miss (tile 11) were behind them. Wire delay does not
+shrink from SS to FF as a cell's does, so such a branch clocks its tile late
+at FF against registers balanced at SS. Since top_full_6 the long-wire
+repair of the clock nets cuts them at 100 um (the resizer's own length was
+151 um): it inserted 42 buffers in 19 nets, and the slew at the inputs of
+the twelve tile clock buffers was 38.7 to 60.8 ps at SS on placement
+parasitics.
 
 The tile pins are not balanced among themselves. In top_full_5 neither the
 placement estimate nor a global-route estimate predicted the extracted

@@ -142,3 +142,18 @@ parasitics (136.7 ps with the tree step of 235b74f, 216.2 ps with that of
 ``top_full_5``). It is the only one of the top's port registers among the
 tile reset registers (its scan input is the port ``scan_in[0]``); the
 port-skew limit is 62.5 ps, so the miss is expected to remain.
+
+4. The Tile's ECO With the New Scripts
+======================================
+
+``flow/lib/eco_route.tcl`` is also the tile's, so its change makes the
+tile's ECO stage and those after it run again on a rebuild. The tile takes
+neither the pin uncertainty (its setup file does not set it) nor the second
+hold repair (its slew repair leaves hold at +10.0 ps, over the target of
+6 ps). To see that, the tile's ECO was run again from 17:58 to 18:34 in a
+clone of this record's commit, on a copy of ``tile_full_5``'s build folder
+(``make BLOCK=ledger_tile finish FLOW_THREADS=6``, the thread count of
+``tile_full_5``): only the ECO ran, its repair session wrote the same log,
+and ``5_2_eco.odb`` came out byte for byte the same (SHA-256
+2545c927...b646); the SPEF differs only in its date line. The finish stage
+then had nothing to do, since its inputs' content had not changed.
