@@ -157,3 +157,58 @@ clone of this record's commit, on a copy of ``tile_full_5``'s build folder
 and ``5_2_eco.odb`` came out byte for byte the same (SHA-256
 2545c927...b646); the SPEF differs only in its date line. The finish stage
 then had nothing to do, since its inputs' content had not changed.
+
+The later changes of section 6 leave the tile's steps as they were: the
+tile sets neither ``eco_slew_repair_first`` nor a pin uncertainty, and its
+slew repair, which never stopped on RSZ-0074, now runs inside a catch that
+only copies the logger's output. The tile's ECO was not run again after
+them.
+
+5. Global Route, Detailed Route and Extraction
+==============================================
+
+The flow's own figures (setup at SS, hold at FF)::
+
+   stage                                  WNS (ps)   TNS (ps)    Hold (ps)  Cells
+   global route, before repair            -169.2     -6,639.8    -46.0      44,521
+   global route, after presizing          -182.4     -5,829.2    -51.4      44,848
+   global route, after repair             -16.5      -17.1       -4.6       47,183
+   detailed route (on its global route)   -16.5      -23.1       -4.6       47,183
+   extracted, before the ECO              -42.6      -266.9      -23.1      47,183
+
+``top_full_5``: -15.5, -37.9, +10.0 ps and 47,843 cells after the
+global-route repair; -40.7 ps, -72.7 ps and -68.0 ps extracted. The global
+route (17:30 to 18:58) ended without overflow at 17.60% of the routing
+resources; its hold repair inserted 246 buffers for 171 endpoints and left
+-4.6 ps at an SRAM write-data pin of bank 2. The detailed route (18:58 to
+20:10) ended with 0 violations. Extracted, the worst hold is -23.1 ps
+against -68.0 ps in ``top_full_5``; the worst setup paths run from bank 3's
+response registers into tile 0 (-42.6 ps), and 235 pins are over the slew
+limit (ECO start).
+
+6. ECO
+======
+
+The ECO's repair session stopped twice at its slew repair on
+``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+'wire50672/Y' and net 'net50660' ...: found route to 1 pins, expected 2``,
+first after its hold repair (147 hold buffers for 675 endpoints, with the
+raised pin uncertainty), then, with the slew repair moved before the hold
+repair, right after the SLVT swaps of the drivers of slow nets. The net
+runs from a long-wire buffer of the global-route stage to a placement
+buffer and an input of tile 1. Three other tries, each run as the repair
+session alone on the stage's own copy of the routed database, failed the
+same way: the nets changed so far routed globally again (three rounds),
+the changed nets estimated from placement instead of the global route
+(the error came on another net, ``_10302_``), and the error caught in Tcl
+without the net's name. The error's text reaches Tcl only through the
+logger, so the flow now takes the net's name from the logger's output
+(``utl::teeStringBegin``), keeps that net from the slew repair
+(``set_dont_touch``) and runs the repair again. In the session run alone it
+kept two nets (``net50660`` and ``net32211``) and then ended with setup at
++25.4 ps and hold at +10.0 ps on its estimates, 695 cells added and 477 Vt
+swaps. The top now repairs slew before hold (``eco_slew_repair_first``),
+so the slew repair can no longer undo the hold repair as in ``top_full_5``.
+
+The ECO stage was then run by make from 21:23 with the flow of the commit
+that brought these changes.

@@ -90,3 +90,6 @@ top_full_5_repair,8982734,top,global_route,-15.5,-37.9,10.0,0,n/a,7181.4,47843
 top_full_5,8982734,top,detailed_route,-19.1,-41.5,10.0,0,0,7181.4,47843
 top_full_5_eco,8982734,top,eco,13.5,0.0,-30.9,0,0,n/a,48610
 top_full_5_signoff,8982734,top,signoff,13.5,0.0,-30.9,n/a,0,6830.1,48610
+top_full_6,7a95a52,top,cts,1.5,0.0,10.0,n/a,n/a,6414.7,44521
+top_full_6_repair,7a95a52,top,global_route,-16.5,-17.1,-4.6,0,n/a,7148.5,47183
+top_full_6,7a95a52,top,detailed_route,-16.5,-23.1,-4.6,0,0,7148.5,47183

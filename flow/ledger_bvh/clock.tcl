@@ -358,6 +358,142 @@ proc buffer_tile_clocks {} {
     puts "clock: $index tile clock pins each driven by a buffer of its own"
 }
 
+# ----------------------------------------------------------------------------
+# Registers on port paths
+# ----------------------------------------------------------------------------
+
+# The sign-off's clock check holds every register on a port path within
+# 62.5 ps (5% of the period) of the mean clock arrival at the registers.
+# tile_rst_n_q[6], the first register of scan chain 0 (its scan input is
+# the port scan_in[0]), missed it by 189.2 ps in top_full_5's sign-off and
+# stood 29.4 ps after the mean of the clk_core registers on placement
+# parasitics after top_full_6's tree step. After the tree is
+# built and balanced, a register on a port path (its D or SI pin reached
+# from an input port, or its Q or QN reaching an output port, through
+# buffers and inverters only) that stands more than clock_port_trigger_ps
+# from the mean arrival of its clock's registers is moved to beside the
+# nearest register on a leaf net whose registers (at least four) stand
+# within clock_port_window_ps of that mean, and hung on that leaf net; the
+# legalizer after the tree gives it a free site. Run on a copy of
+# top_full_6's tree (4_cts.odb) with placement parasitics, this found 88
+# registers on port paths and moved four, tile_rst_n_q[6] by 52.2 um from
+# 850.9 to 819.7 ps against a mean of 821.5 ps, and tile_rst_n_q[0] by
+# 153.6 um; no later stage has run with it.
+set clock_port_window_ps 10
+set clock_port_trigger_ps 25
+
+# Registers on port paths: the D or SI pin of a register reached from an
+# input port, or the Q or QN pin reaching an output port, through buffers
+# and inverters only.
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set frontier [list $net]
+        set seen [dict create]
+        for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+            set next {}
+            foreach current $frontier {
+                if {[dict exists $seen [$current getName]]} continue
+                dict set seen [$current getName] 1
+                foreach iterm [$current getITerms] {
+                    set inst [$iterm getInst]
+                    set pin [[$iterm getMTerm] getName]
+                    set master [[$inst getMaster] getName]
+                    set register [expr {[$inst findITerm CLK] ne "NULL"}]
+                    if {$input && [$iterm isInputSignal]} {
+                        if {$register && $pin in {D SI}} { dict set found [$inst getName] $inst }
+                        if {!$register && [regexp {^(BUF|INV|HB)} $master]} {
+                            foreach out [$inst getITerms] {
+                                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                            }
+                        }
+                    } elseif {!$input && [$iterm isOutputSignal]} {
+                        if {$register && $pin in {Q QN}} { dict set found [$inst getName] $inst }
+                        if {!$register && [regexp {^(BUF|INV|HB)} $master]} {
+                            foreach in [$inst getITerms] {
+                                if {[$in isInputSignal] && [$in getNet] ne "NULL"} { lappend next [$in getNet] }
+                            }
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+    return [dict values $found]
+}
+
+proc port_registers_to_mean {} {
+    global clock_port_window_ps clock_port_trigger_ps
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set registers [port_registers]
+    puts "clock: [llength $registers] registers on port paths"
+    foreach clock [all_clocks] {
+        set clock_name [get_full_name $clock]
+        set pins [all_registers -clock $clock_name -clock_pins]
+        if {![llength $pins]} continue
+        set total 0.0
+        foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+        set mean [expr {$total / [llength $pins]}]
+        # Leaf nets of this clock with their sinks' mean arrival
+        set leaves [dict create]
+        foreach pin $pins {
+            set net [get_nets -of_objects $pin]
+            dict lappend leaves [get_full_name $net] [get_property $pin arrival_max_rise]
+        }
+        set good {}
+        dict for {net arrivals} $leaves {
+            set sum 0.0
+            foreach a $arrivals { set sum [expr {$sum + $a}] }
+            set leaf_mean [expr {$sum / [llength $arrivals]}]
+            if {abs($leaf_mean - $mean) <= $clock_port_window_ps && [llength $arrivals] >= 4} {
+                lappend good [list $net $leaf_mean]
+            }
+        }
+        puts [format "clock: %s mean %.1f ps over %d registers, %d leaf nets within %s ps of it" \
+            $clock_name $mean [llength $pins] [llength $good] $clock_port_window_ps]
+        foreach inst $registers {
+            set name [$inst getName]
+            set pin [get_pins -quiet "[string map {\\ {}} $name]/CLK"]
+            if {$pin eq ""} { set pin [get_pins -quiet "$name/CLK"] }
+            if {$pin eq "" || [lsearch -exact [get_full_name [get_property $pin clocks]] $clock_name] < 0} continue
+            set arrival [get_property $pin arrival_max_rise]
+            if {abs($arrival - $mean) <= $clock_port_trigger_ps} continue
+            lassign [$inst getLocation] x y
+            set best ""
+            set distance inf
+            set beside ""
+            foreach leaf $good {
+                lassign $leaf net_name leaf_mean
+                set net [$block findNet $net_name]
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+                    lassign [[$iterm getInst] getLocation] sink_x sink_y
+                    set span [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+                    if {$span < $distance} {
+                        set distance $span
+                        set best $net
+                        set beside [$iterm getInst]
+                    }
+                }
+            }
+            if {$best eq ""} continue
+            lassign [$beside getLocation] sink_x sink_y
+            $inst setLocation [expr {$sink_x + [[$beside getMaster] getWidth]}] $sink_y
+            set clock_iterm [$inst findITerm CLK]
+            $clock_iterm disconnect
+            $clock_iterm connect $best
+            puts [format "clock: %s at %.1f ps (mean %.1f) moved %.1f um to beside %s on %s" $name $arrival $mean \
+                [ord::dbu_to_microns $distance] [$beside getName] [$best getName]]
+        }
+    }
+}
+
 proc clock_tree_finish {} {
     global sram_clock_pins sram_clock_peers cts_buffers
     set block [ord::get_db_block]
@@ -434,4 +570,5 @@ proc clock_tree_finish {} {
     set_propagated_clock [all_clocks]
     repair_clock_nets -max_wire_length $::clock_max_wire_um
     balance_tiles
+    port_registers_to_mean
 }

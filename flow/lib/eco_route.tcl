@@ -116,11 +116,64 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
         -max_buffer_percent 5 -skip_buffer_removal
 }
 
+# The slew repair. A block may bar small buffers from it
+# (eco_repair_dont_use), since the resizer judges the nets that it buffers
+# on global-route estimates, which read low where long wires run side by
+# side.
+proc slew_repair {} {
+    global eco_repair_dont_use
+    if {[info exists eco_repair_dont_use]} {
+        set_dont_use [get_lib_cells $eco_repair_dont_use]
+    }
+    repair_design_around_broken_routes
+    if {[info exists eco_repair_dont_use]} {
+        unset_dont_use [get_lib_cells $eco_repair_dont_use]
+    }
+}
+
+# In top_full_6 the slew repair stopped at its start on nets whose global
+# route it could not turn into a tree: "Failed to build tree from global
+# routes for pin 'wire50672/Y' and net 'net50660' ...: found route to 1
+# pins, expected 2" (RSZ-0074), after the drivers of slow nets had been
+# swapped to SLVT. Neither routing every changed net globally again nor
+# estimating the changed nets from placement changed that. The error
+# reaches Tcl without the net's name, so it is read from the logger's output;
+# the net is kept from the slew repair (set_dont_touch) and the repair runs
+# again, for up to 20 nets, each named in the log. A run without the error
+# takes the same steps as before.
+proc repair_design_around_broken_routes {} {
+    set kept {}
+    for {set attempt 0} {$attempt <= 20} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {repair_design} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        if {![regexp {RSZ-0074} $message$output] || $attempt == 20} { error $message }
+        if {![regexp {Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $output -> name]} {
+            error "eco: RSZ-0074 without a net name: $message"
+        }
+        if {$name in $kept} { error "eco: RSZ-0074 again on $name, already kept from the repair" }
+        set_dont_touch [get_nets $name]
+        lappend kept $name
+        puts "eco: net $name has no tree from its global route (RSZ-0074) and is kept from the slew repair"
+    }
+    foreach name $kept { unset_dont_touch [get_nets $name] }
+    puts "eco: [llength $kept] nets kept from the slew repair: $kept"
+}
+
+# A block may repair slew before hold (eco_slew_repair_first): in
+# top_full_5 the slew repair after the hold repair took hold from +10.0 to
+# -20.1 ps on one input of tile 8, which missed by 30.9 ps once extracted.
+set slew_first [expr {[info exists eco_slew_repair_first] && $eco_slew_repair_first}]
+if {$slew_first} {
+    slew_repair
+}
+
 # A block may ask more hold margin at some clock pins than the global
 # margin (eco_hold_pin_uncertainty_ps: pin pattern and hold uncertainty in
 # ps, in place of the SDC's at those pins), where the nets that the repair
 # adds read slower on their global-route estimate than once extracted. It
-# holds for both hold repairs and is taken off before the reports.
+# holds for the hold repairs and is taken off before the reports.
 set hold_pins {}
 if {[info exists eco_hold_pin_uncertainty_ps]} {
     dict for {pattern value} $eco_hold_pin_uncertainty_ps {
@@ -135,27 +188,18 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_target_ps} {
         -max_buffer_percent 5
 }
 
-# A block may bar small buffers from the slew repair (eco_repair_dont_use),
-# since the resizer judges the nets that it buffers on global-route
-# estimates, which read low where long wires run side by side.
-if {[info exists eco_repair_dont_use]} {
-    set_dont_use [get_lib_cells $eco_repair_dont_use]
-}
-repair_design
-if {[info exists eco_repair_dont_use]} {
-    unset_dont_use [get_lib_cells $eco_repair_dont_use]
-}
-
-# The slew repair buffers long nets and so speeds some paths up: in
-# top_full_5 it took hold from +10.0 to -20.1 ps on one input of tile 8,
-# which missed by 30.9 ps once extracted. Hold is repaired again when the
-# slew repair left it under the target. The tile's slew repair left hold
-# at +10.0 ps (tile_full_5), so the tile does not come here.
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_target_ps} {
-    puts [format "eco: hold %.1f ps after the slew repair, repaired again" \
-        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-    repair_timing -hold -setup_margin $eco_setup_margin_ps -hold_margin $eco_hold_margin_ps \
-        -max_buffer_percent 5
+# Otherwise the slew repair follows the hold repair, and hold is repaired
+# again when the slew repair left it under the target. The tile's slew
+# repair leaves hold at +10.0 ps (tile_full_5), so the tile does not repair
+# hold a second time.
+if {!$slew_first} {
+    slew_repair
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_target_ps} {
+        puts [format "eco: hold %.1f ps after the slew repair, repaired again" \
+            [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+        repair_timing -hold -setup_margin $eco_setup_margin_ps -hold_margin $eco_hold_margin_ps \
+            -max_buffer_percent 5
+    }
 }
 foreach pins $hold_pins {
     unset_clock_uncertainty -hold $pins
