@@ -87,7 +87,9 @@ in the last column. Bench runs are named as ``bench:RUN`` (top bench ``ledger_bv
        M4 and 15.47% of M6, detailed route to 0 violations, and its ECO's routing left only Recheck markers with
        no rule-check marker near them; the sign-off routing check is in section 9 of that record. top_full_4
        (runs/2026-12-23_top_full_4.rst): 0 overflow at 29.22% of M4 and 20.64% of M6, detailed route and ECO to 0
-       markers; its sign-off routing check was not run, since its views were not written
+       markers; its sign-off routing check was not run, since its views were not written. top_full_6
+       (runs/2026-12-24_top_full_6.rst, section 5): 0 overflow at 17.60% of all routing resources (per layer not
+       recorded) and detailed route to 0 violations
    * - R12
      - The tile outline is too small for its own flip-flops.
      - high
@@ -110,7 +112,9 @@ in the last column. Bench runs are named as ``bench:RUN`` (top bench ``ledger_bv
        (runs/2026-12-23_top_full_3.rst): 40,977 cells after the clock tree, 45,943 after the global-route repair
        (4,270 long-wire buffers among them) and 46,426 after its ECO (483 added). top_full_4
        (runs/2026-12-23_top_full_4.rst): 45,339 cells after the clock tree, 47,843 after the global-route repair
-       and 48,610 after its ECO (767 added, 148 of them hold buffers)
+       and 48,610 after its ECO (767 added, 148 of them hold buffers). top_full_6
+       (runs/2026-12-24_top_full_6.rst, sections 3 and 5): 44,521 cells after the clock tree (1,289 hold buffers) and
+       47,183 after the global-route repair (246 hold buffers)
    * - R15
      - The tile's M3 pins cannot be reached with the SRAMs against the tile rows.
      - medium

@@ -11,8 +11,9 @@ queue, the 128-bit ingress and 64-bit egress AXI4-Stream ports and the control.
 
 ## Status
 
-The tile is **signed off**: its run tile_full_4 (commit e8803cf) ends in SIGNOFF PASS with 28 checks passed. The top
-is **not signed off**.
+The tile is **signed off**: SIGNOFF PASS with 28 checks, first on tile_full_4 (commit e8803cf) and again on
+tile_full_5, rebuilt from an empty build folder with the flow of 8982734 (`runs/2026-12-24_tile_full_5.rst`). The
+top is **not signed off**: its latest whole sign-off run ends in SIGNOFF OPEN, with every miss in `signoff/pending`.
 
 RTL freeze is declared at commit ec4c3d8. A later RTL change needs a reason from a run report, a review finding or a
 failing test, given in its commit message. One change has been made since: at ffbaae0 the collector selects a result
@@ -26,82 +27,41 @@ Closed:
 - RTL of both levels at full size: twelve tiles of three threads, four banks of two `fakeram7_256x256`, the
   `fakeram7_64x256` query queue, 128-bit ingress and 64-bit egress
 - top and tile testbenches from the specification, with coverage and mutants in CI
-- the tile: SIGNOFF PASS on tile_full_4, which is tile_full_3 (908aa84, built from an empty folder to GDS) taken
-  through the ECO stage by `make tile-eco` with the scripts of e8803cf, in a copy of the build folder (148 Vt swaps,
-  55 hold buffers, 0 route markers), then finish and views. A second whole run with `--record` (SIGNOFF PASS, 27 checks and the record written) put
-  the tile's figures in `runs/signoff.csv`.
-  Setup at SS +3.0 ps, hold at FF
-  +9.4 ps, DRC, LVS, routing, IR drop, power, clocks, equivalence, RTL comparison and gate-level simulation pass
-  (`runs/2026-12-22_tile_eco.rst`)
+- the tile: SIGNOFF PASS (28 checks) on tile_full_4 and tile_full_5; the tile rebuilt from fresh clones
+  (tile_clean, tile_clean_2) gave the same stage figures, netlist and models; its figures are in
+  `runs/signoff.csv` from a run with `--record`
 - the project's own checks on the finished tile: floorplan and scan targets, and the scan shift through all 8 chains
-- the top on tile_full_4's views (top_full_3, flows of 1a5660c and, from its ECO on, f1c6001) from synthesis to
-  GDS and views; DRC, LVS, routing, IR drop (1.79% worst rail), power (205.6 mW), macros, port skew and the tile
-  views pass in its sign-off run, and the scan shift passes through all 12 top and 96 tile chains on its final
-  netlists (`runs/2026-12-23_top_full_3.rst`)
-- the top (top_full_2, flow of dd6bf26) from synthesis to GDS and views in one make run of 2 hours 46 minutes:
-  global route without overflow, detailed route to 0 violations, and the scan shift through all 12 top and 96 tile
-  chains on the final netlists (`runs/2026-12-23_top_full_2.rst`)
-- the top's rtl check, which fails no longer since synthesis keeps the RTL's register names, and the GDS stream, which
-  now places the mirrored tiles where the database has them
-- the tile rebuilt from a fresh clone of c62a5a1 (`make tile-views FLOW_THREADS=6`, run tile_clean): every stage
-  figure and the abstract and timing models came out the same as tile_full_4's, and the sign-off command gave
-  SIGNOFF PASS with 28 checks (`runs/2026-12-23_tile_clean.rst`). This is the tile half of `make signoff`
-- the tile rebuilt again from a fresh clone of ffbaae0 (run tile_clean_2, with the ECO stage split into sessions and
-  the slew-indexed timing models): the same stage figures and the same netlist, abstract, SDC and models as
-  tile_full_4, SIGNOFF PASS with 27 checks (the lock check is not applicable outside the working checkout), and the
-  scan shift and floorplan check pass (`runs/2026-12-23_tile_clean_2.rst`)
-- the tile rebuilt a third time, on a replaced machine from an empty build folder with the flow of 8982734 (run
-  tile_full_5): the same stage figures, SIGNOFF PASS with 28 checks, and the scan shift and floorplan check pass
-  (`runs/2026-12-24_tile_full_5.rst`)
-- continuous integration: `.ci/run` in a clean clone of 8982734 with an empty HOME passed 18 steps of 18 in 15
-  minutes on 15 cores (beside a top-level flow), among them coverage and mutants at both levels and the
-  model-joining script's own test
+- the top from synthesis to GDS and views (top_full_2, top_full_3 and top_full_5), with global route without
+  overflow and detailed route to 0 violations; top_full_5's ECO ended with 0 router markers. In the whole sign-off
+  run of top_full_5 DRC, LVS,
+  routing, IR drop (1.29% worst rail), power (202.4 mW), macros, crossings, equivalence, gate-level simulation and
+  the tile views pass (`runs/2026-12-24_top_full_5.rst`, section 9)
+- scan shift through all 12 top and 96 tile chains on the final netlists of top_full_5
+- continuous integration: `.ci/run` in a clean clone of 38b41f5 with an empty HOME passed 18 steps of 18 in 15
+  minutes 39 s (beside a top-level flow), among them coverage and mutants at both levels
 
 Open:
 
-- the top's run top_full_4 (flow and RTL of ffbaae0, ECO hold margin of e2672f8): global route without overflow at
-  -15.5 ps, detailed route and ECO to 0 markers; the ECO's extracted figures are +13.5 ps setup at SS, -30.9 ps hold
-  at FF and 11 slew pins (the flow's own, not sign-off's). Its views stopped in the SS timing model, since seven
-  tables of the top's arcs from `clk_fabric` to its outputs change with the input transition and the model-joining
-  script accepted changes only in checks, so top_full_4 has no views or sign-off run (`runs/2026-12-23_top_full_4.rst`,
-  sections 5 to 7). Its build folder went with the replaced machine. Run
-  top_full_5 rebuilds the top from an empty build folder with the same flow at the same thread count. Through
-  detailed route (0 violations) and its ECO every stage figure of top_full_5 equals top_full_4's; its views were
-  written once the model-joining script took those tables at their largest values. A partial sign-off run
-  (`--only slack,clocks,electrical`, no sign-off) on its final database passes setup at SS and clock-pin slew, and
-  misses hold at FF (-30.9 ps, 17 endpoints, tile 8's inputs), slew (11 pins at SS, worst 355.5 ps) and port skew
-  (tile_rst_n_q[6], 189.2 ps against 62.5 ps). The twelve tile clock pins are spread over 167.6 ps at SS, tile 8
-  the latest; the tree step does not balance them among themselves (`runs/2026-12-24_top_full_5.rst`, sections 5
-  to 7). The whole sign-off run on top_full_5 (`signoff run signoff/ledger_bvh.toml -j 8`, 2 h 7 min) ends in
-  SIGNOFF OPEN: 26 checks pass, and slack, clocks and electrical miss only under their pending rows (the same three
-  misses; setup at SS +13.5 ps, IR drop 1.29%, power 202.4 mW; section 9). Not signed off
-- the tile clock pins' spread and the hold misses at tile 8 (`runs/2026-12-24_top_clock_arrival.rst`): neither the
-  placement nor a global-route estimate predicts the extracted arrivals (up to 81.4 ps apart, by branch), and a
-  balance on extracted parasitics, tried on top_full_5's routed database, broke setup on the bank response paths
-  (-131.3 ps), which rely on distant tiles being clocked late, so the spread stays. The hold endpoints met the ECO's
-  10 ps margin on its estimates and miss once extracted; the ECO's slew repair also undoes the hold of one endpoint.
-  A hold round on the routed, extracted top is the next step. The tree step now feeds far register groups from the
-  nearest leaf buffer's upper net (235b74f), which on placement parasitics takes tile_rst_n_q[6] from 216.2 to
-  136.7 ps behind the mean register, still over the 62.5 ps port-skew limit; no stage after the tree step has run
-  with it
-- the top's whole sign-off run on top_full_3 (flow of f1c6001, tile_full_4's views) ends in SIGNOFF FAIL with 25 checks passed; it failed clocks and levels only on two pending rows that
-  nothing failed under any more (port skew and the tile views), which are now removed, so every remaining miss is
-  pending
-  (`runs/2026-12-23_top_full_3.rst`, section 9). DRC, LVS, IR drop, power, crossings, equivalence, gate-level
-  simulation, macros and port skew pass. Still missing, each in `signoff/pending`: setup at SS -38.1 ps on 14
-  endpoints, all on the result path from tile 0 into the collector (15 levels, about 300 ps of wire); hold at FF
-  -1.7 ps on one tile scan input; 16 pins over the 320 ps slew limit at SS (worst 509.4 ps); clock-pin slew 63.8 ps
-  at TT on 4 tile reset registers (limit 60). The setup path is now a matter of the result path's structure, not
-  of the ECO; the clock slew of the tile reset registers needs a change in the clock tree step
-- the top's ECO stage needs about two hours and peaks at 41 GB in each of its two router sessions; it accepted 9
-  Recheck markers (trimmed loops through SE-pin M2 bars) after the router's rule check of the whole block found no
-  marker near them. That rule check lists 762 markers elsewhere, which the stage does not judge; the sign-off
-  routing check does
-- flat timing across the hierarchy on top_full_5 fails on hold at FF only: -42.4 ps (TNS -585.8 ps) inside tile 8,
-  on the path that sign-off reads at the tile pin (-30.9 ps); setup at SS passes at +1.0 ps, where top_full_3 read
-  -191.3 ps before the models gave each input check as a table over the input transition
-  (`runs/2026-12-24_top_full_5.rst`, section 10). The top's figures are not yet in `runs/signoff.csv`: top_full_5's
-  whole run is the first with nothing but pending misses, and the run with `--record` has not been made
+- the top's run top_full_6 (`runs/2026-12-24_top_full_6.rst`): top_full_5's placement with a tree step that moves
+  lone registers and cuts clock wires at 100 um (7a95a52), and an ECO that repairs slew before hold with more hold
+  margin at the tile and SRAM clock pins, around two nets without a global-route tree (RSZ-0074, 8ed923b). Global
+  route without overflow, detailed route to 0 violations; extracted before the ECO, hold at FF -23.1 ps against
+  -68.0 ps in top_full_5. Its ECO repair session kept two nets from the slew repair and ended at +25.4 ps setup
+  and +10.0 ps hold on its estimates; at this commit its detailed route was still running, and its extracted figures, views and sign-off
+  run are not yet known. Not signed off
+- the top's last whole sign-off run, on top_full_5 (`signoff run signoff/ledger_bvh.toml -j 8`, 2 h 7 min), ends in
+  SIGNOFF OPEN: 26 checks pass; slack (hold at FF -30.9 ps, inputs of tile 8), electrical (11 pins over the 320 ps
+  slew limit at SS, worst 355.5 ps) and clocks (port skew of tile_rst_n_q[6], 189.2 ps against 62.5 ps) miss, each
+  in `signoff/pending` (`runs/2026-12-24_top_full_5.rst`, section 9). The top's figures are not yet in
+  `runs/signoff.csv`, since the run with `--record` has not been made
+- port skew: the tree step of 8ed923b hangs a register on a port path that stands more than 25 ps from its clock's
+  mean arrival on a leaf net at the mean; tried on a copy of top_full_6's tree only, no stage after it has run
+- slew: the 11 pins of top_full_5 are inputs of placement buffers and one tile input; their nets were not analysed
+- flat timing across the hierarchy on top_full_5 fails on hold at FF only: -42.4 ps inside tile 8 (setup at SS
+  +1.0 ps; `runs/2026-12-24_top_full_5.rst`, section 10)
+- the top's ECO stage peaks at 41 GB in its router sessions and takes about an hour; it accepts Recheck markers after
+  the router's rule check finds no marker near them, and does not judge the rule check's other markers, which the
+  sign-off routing check does
 - `make signoff` has not yet been run end to end in one invocation; both levels were built by the make targets it
   calls, and only the tile has been rebuilt and signed off from a clean clone
 
