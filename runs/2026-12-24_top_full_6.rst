@@ -212,3 +212,35 @@ so the slew repair can no longer undo the hold repair as in ``top_full_5``.
 
 The ECO stage was then run by make from 21:23 with the flow of the commit
 that brought these changes.
+
+The stage's own figures on its extraction after the detailed route of the
+ECO (``eco_drt.tcl``, 21:28 to 22:40): setup at SS -18.3 ps (TNS -25.6 ps,
+three endpoints under 0, all from bank 3's response registers into tile 0),
+hold at FF -0.5 ps (a scan input of tile 5 from the port
+``scan_tile_in[41]``), 102 pins over the slew limit (worst ``wire52048/A``,
+543.0 ps), 47,878 cells (695 added, 147 of them hold buffers; 477 Vt swaps),
+SLVT 1.5%, and one marker of the router: a Metal Spacing between VSS and
+``net45959`` on M3 at (279.07, 131.73) um. ``top_full_5``'s ECO ended at
++13.5 ps setup, -30.9 ps hold and 11 slew pins.
+
+Hold is thus nearly met, but the slew repair did nothing: after the two
+failed tries, its third run printed 0 nets repaired and 0 remaining, where
+``top_full_5``'s repaired 68. The likely cause, not yet checked, is that
+the tries that stopped left the changed nets without parasitics, so that
+their slews read low. The stage then stopped as designed on a marker that
+is not an open net: the second router session (``eco_fix.tcl``) serves
+open nets (Recheck markers) only and ended with "no open net among the
+markers"; the recheck step after it then stopped on the missing marker
+report, which the second session deletes at its start, so the stage's last
+message names the wrong cause. No ``5_2_eco.odb`` was written, and finish,
+views and sign-off did not run for ``top_full_6``.
+
+7. Not Run
+==========
+
+- finish, views, sign-off, flat timing, scan shift and the layout picture
+  of ``top_full_6``;
+- the tree step of 8ed923b (registers on port paths to a leaf at the mean
+  arrival): tried on a copy of this run's tree only;
+- the 11 slew pins of ``top_full_5``: the probe that was to describe their
+  nets printed nothing (section 2.3).

@@ -93,3 +93,4 @@ top_full_5_signoff,8982734,top,signoff,13.5,0.0,-30.9,n/a,0,6830.1,48610
 top_full_6,7a95a52,top,cts,1.5,0.0,10.0,n/a,n/a,6414.7,44521
 top_full_6_repair,7a95a52,top,global_route,-16.5,-17.1,-4.6,0,n/a,7148.5,47183
 top_full_6,7a95a52,top,detailed_route,-16.5,-23.1,-4.6,0,0,7148.5,47183
+top_full_6_eco,8ed923b,top,eco,-18.3,-25.6,-0.5,0,1,n/a,47878

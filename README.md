@@ -47,8 +47,10 @@ Open:
   margin at the tile and SRAM clock pins, around two nets without a global-route tree (RSZ-0074, 8ed923b). Global
   route without overflow, detailed route to 0 violations; extracted before the ECO, hold at FF -23.1 ps against
   -68.0 ps in top_full_5. Its ECO repair session kept two nets from the slew repair and ended at +25.4 ps setup
-  and +10.0 ps hold on its estimates; at this commit its detailed route was still running, and its extracted figures, views and sign-off
-  run are not yet known. Not signed off
+  and +10.0 ps hold on its estimates. Extracted after the ECO's detailed route: hold at FF -0.5 ps (top_full_5
+  -30.9 ps), setup at SS -18.3 ps (three endpoints, bank 3 into tile 0), 102 pins over the slew limit, since the
+  slew repair repaired nothing after its two failed tries, and one Metal Spacing marker of the router, on which the
+  stage stopped; finish, views and sign-off did not run (section 6). Not signed off
 - the top's last whole sign-off run, on top_full_5 (`signoff run signoff/ledger_bvh.toml -j 8`, 2 h 7 min), ends in
   SIGNOFF OPEN: 26 checks pass; slack (hold at FF -30.9 ps, inputs of tile 8), electrical (11 pins over the 320 ps
   slew limit at SS, worst 355.5 ps) and clocks (port skew of tile_rst_n_q[6], 189.2 ps against 62.5 ps) miss, each
