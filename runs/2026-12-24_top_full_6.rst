@@ -235,6 +235,34 @@ report, which the second session deletes at its start, so the stage's last
 message names the wrong cause. No ``5_2_eco.odb`` was written, and finish,
 views and sign-off did not run for ``top_full_6``.
 
+6.1 The slew repair after a stop
+--------------------------------
+
+Two more runs of the repair session alone on the stage's database (23:00
+to 23:22) found the cause of the empty slew repair:
+
+- the retry as in section 6, but with the parasitics set up again
+  (global-route estimate and SPEF) after each stop: the third try again
+  repaired no net, and setup on the estimates fell to -17.4 ps;
+- the hold repair first, then ``net50660`` and ``net32211`` kept from the
+  slew repair before its first try: no stop, 134 pins over the slew limit
+  on the estimates before the repair, 84 nets buffered, 33 pins over after
+  it.
+
+A slew repair that has stopped on RSZ-0074 leaves the session unable to
+repair slew. The repair session now stops on the error, lists the net in
+``eco_no_tree_nets.txt`` in the build folder and is run again by the stage
+from the same database (at most eight times); the nets listed are kept
+from the slew repair from the start. The slew repair goes after the hold
+repair again, followed by the second hold repair when needed.
+
+At 23:23 the ECO stage was started once more in the build folder, with
+``make`` told not to remake the tree, global route and route stages
+(``-o``), since the tree step of 8ed923b makes the tree stage out of date;
+the two nets were listed in ``eco_no_tree_nets.txt`` by hand from the
+errors above, which is what the stage's own reruns would have written. Its
+result is not part of this record.
+
 7. Not Run
 ==========
 

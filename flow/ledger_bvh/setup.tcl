@@ -186,9 +186,6 @@ set eco_hold_margin_ps   10
 # top_full_5's routed database the ECO's repair session then inserted 189
 # hold buffers against 148.
 set eco_hold_pin_uncertainty_ps [dict create {g_tile*/clk_core} 18 {*u_macro/clk} 13]
-# The slew repair goes before the hold repair (flow/lib/eco_route.tcl): in
-# top_full_5 it undid the hold of a tile input after the hold repair.
-set eco_slew_repair_first 1
 # Vt swaps take setup to this margin, and hold buffers may not take it
 # below: the tile's figure, where extraction read a new net 23 ps slower
 # than its global-route estimate.

@@ -132,41 +132,48 @@ proc slew_repair {} {
 }
 
 # In top_full_6 the slew repair stopped at its start on nets whose global
-# route it could not turn into a tree: "Failed to build tree from global
-# routes for pin 'wire50672/Y' and net 'net50660' ...: found route to 1
-# pins, expected 2" (RSZ-0074), after the drivers of slow nets had been
-# swapped to SLVT. Neither routing every changed net globally again nor
-# estimating the changed nets from placement changed that. The error
-# reaches Tcl without the net's name, so it is read from the logger's output;
-# the net is kept from the slew repair (set_dont_touch) and the repair runs
-# again, for up to 20 nets, each named in the log. A run without the error
-# takes the same steps as before.
-proc repair_design_around_broken_routes {} {
-    set kept {}
-    for {set attempt 0} {$attempt <= 20} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {repair_design} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} break
-        if {![regexp {RSZ-0074} $message$output] || $attempt == 20} { error $message }
-        if {![regexp {Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $output -> name]} {
-            error "eco: RSZ-0074 without a net name: $message"
-        }
-        if {$name in $kept} { error "eco: RSZ-0074 again on $name, already kept from the repair" }
-        set_dont_touch [get_nets $name]
-        lappend kept $name
-        puts "eco: net $name has no tree from its global route (RSZ-0074) and is kept from the slew repair"
+# route it could not turn into a tree (after the hold repair, and also when
+# tried before it): "Failed to build tree from global routes for pin
+# 'wire50672/Y' and net 'net50660' ...: found route to 1 pins, expected 2"
+# (RSZ-0074), after the drivers of slow nets had been swapped to SLVT.
+# Neither routing every changed net globally again nor estimating the
+# changed nets from placement changed that. A repair run again in the same
+# session after such a stop found no net to repair, where one run with the
+# two nets kept from it beforehand buffered 84 of 134 (top_full_6's routed
+# database, the repair session run alone). So the session stops on the
+# error and lists the net, whose name reaches Tcl only through the logger,
+# in eco_no_tree_nets.txt; when the stage runs again, the nets listed there
+# are kept from the slew repair (set_dont_touch) from the start. A run
+# without the error and without the list takes the same steps as before.
+set no_tree_file $build/eco_no_tree_nets.txt
+set no_tree_nets {}
+if {[file exists $no_tree_file]} {
+    set channel [open $no_tree_file r]
+    foreach name [split [read $channel] \n] {
+        if {$name ne "" && [get_nets -quiet $name] ne ""} { lappend no_tree_nets $name }
     }
-    foreach name $kept { unset_dont_touch [get_nets $name] }
-    puts "eco: [llength $kept] nets kept from the slew repair: $kept"
+    close $channel
 }
 
-# A block may repair slew before hold (eco_slew_repair_first): in
-# top_full_5 the slew repair after the hold repair took hold from +10.0 to
-# -20.1 ps on one input of tile 8, which missed by 30.9 ps once extracted.
-set slew_first [expr {[info exists eco_slew_repair_first] && $eco_slew_repair_first}]
-if {$slew_first} {
-    slew_repair
+proc repair_design_around_broken_routes {} {
+    global no_tree_file no_tree_nets
+    foreach name $no_tree_nets { set_dont_touch [get_nets $name] }
+    if {[llength $no_tree_nets]} {
+        puts "eco: [llength $no_tree_nets] nets without a tree from their global route kept from the slew repair: $no_tree_nets"
+    }
+    utl::teeStringBegin
+    set failed [catch {repair_design} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        if {[regexp {Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $output -> name]} {
+            set channel [open $no_tree_file a]
+            puts $channel $name
+            close $channel
+            error "eco: net $name has no tree from its global route (RSZ-0074); it is listed in $no_tree_file and kept from the slew repair when the stage runs again"
+        }
+        error $message
+    }
+    foreach name $no_tree_nets { unset_dont_touch [get_nets $name] }
 }
 
 # A block may ask more hold margin at some clock pins than the global
@@ -188,18 +195,17 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_target_ps} {
         -max_buffer_percent 5
 }
 
-# Otherwise the slew repair follows the hold repair, and hold is repaired
-# again when the slew repair left it under the target. The tile's slew
-# repair leaves hold at +10.0 ps (tile_full_5), so the tile does not repair
-# hold a second time.
-if {!$slew_first} {
-    slew_repair
-    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_target_ps} {
-        puts [format "eco: hold %.1f ps after the slew repair, repaired again" \
-            [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-        repair_timing -hold -setup_margin $eco_setup_margin_ps -hold_margin $eco_hold_margin_ps \
-            -max_buffer_percent 5
-    }
+# The slew repair follows the hold repair, and hold is repaired again when
+# the slew repair left it under the target: in top_full_5 the slew repair
+# took hold from +10.0 to -20.1 ps on one input of tile 8, which missed by
+# 30.9 ps once extracted. The tile's slew repair leaves hold at +10.0 ps
+# (tile_full_5), so the tile does not repair hold a second time.
+slew_repair
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_target_ps} {
+    puts [format "eco: hold %.1f ps after the slew repair, repaired again" \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    repair_timing -hold -setup_margin $eco_setup_margin_ps -hold_margin $eco_hold_margin_ps \
+        -max_buffer_percent 5
 }
 foreach pins $hold_pins {
     unset_clock_uncertainty -hold $pins

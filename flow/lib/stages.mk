@@ -105,12 +105,23 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 	$(OPENROAD) -log $(BUILD)/logs/route.log flow/lib/route.tcl > /dev/null \
 	    || (tail -n 20 $(BUILD)/logs/route.log; exit 1)
 
+# The ECO's repair session stops on each net that the slew repair cannot
+# turn into a tree from its global route (RSZ-0074) and lists it in
+# eco_no_tree_nets.txt; it is run again, from the same database, until it
+# ends without a new net, at most eight times.
 $(BUILD)/5_2_eco.odb: $(BUILD)/eco.stamp
 	$(OPENROAD) -log $(BUILD)/logs/eco.log flow/lib/eco.tcl > /dev/null \
 	    || (tail -n 20 $(BUILD)/logs/eco.log; exit 1)
 	if [ -f $(BUILD)/5_2_eco_placed.odb ]; then \
-	    $(OPENROAD) -log $(BUILD)/logs/eco_route.log flow/lib/eco_route.tcl > /dev/null \
-	        || { tail -n 20 $(BUILD)/logs/eco_route.log; exit 1; }; \
+	    for try in 1 2 3 4 5 6 7 8; do \
+	        listed=$$(cat $(BUILD)/eco_no_tree_nets.txt 2>/dev/null | wc -l); \
+	        $(OPENROAD) -log $(BUILD)/logs/eco_route.log flow/lib/eco_route.tcl > /dev/null && break; \
+	        if [ $$try -lt 8 ] && [ $$(cat $(BUILD)/eco_no_tree_nets.txt 2>/dev/null | wc -l) -gt $$listed ]; then \
+	            echo "eco: repair session stopped on a net without a global-route tree, run again"; \
+	        else \
+	            tail -n 20 $(BUILD)/logs/eco_route.log; exit 1; \
+	        fi; \
+	    done; \
 	    MALLOC_ARENA_MAX=$(ECO_MALLOC_ARENAS) \
 	    $(OPENROAD) -log $(BUILD)/logs/eco_drt.log flow/lib/eco_drt.tcl > /dev/null \
 	        || [ -f $(BUILD)/5_2_eco_drc.odb ] \

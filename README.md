@@ -50,7 +50,9 @@ Open:
   and +10.0 ps hold on its estimates. Extracted after the ECO's detailed route: hold at FF -0.5 ps (top_full_5
   -30.9 ps), setup at SS -18.3 ps (three endpoints, bank 3 into tile 0), 102 pins over the slew limit, since the
   slew repair repaired nothing after its two failed tries, and one Metal Spacing marker of the router, on which the
-  stage stopped; finish, views and sign-off did not run (section 6). Not signed off
+  stage stopped; finish, views and sign-off did not run (section 6). A slew repair that has stopped on RSZ-0074
+  cannot repair slew in the same session (84 nets buffered when the two nets were kept from it from the start), so
+  the repair session now lists such nets and the stage runs it again (section 6.1). Not signed off
 - the top's last whole sign-off run, on top_full_5 (`signoff run signoff/ledger_bvh.toml -j 8`, 2 h 7 min), ends in
   SIGNOFF OPEN: 26 checks pass; slack (hold at FF -30.9 ps, inputs of tile 8), electrical (11 pins over the 320 ps
   slew limit at SS, worst 355.5 ps) and clocks (port skew of tile_rst_n_q[6], 189.2 ps against 62.5 ps) miss, each
