@@ -260,8 +260,13 @@ At 23:23 the ECO stage was started once more in the build folder, with
 ``make`` told not to remake the tree, global route and route stages
 (``-o``), since the tree step of 8ed923b makes the tree stage out of date;
 the two nets were listed in ``eco_no_tree_nets.txt`` by hand from the
-errors above, which is what the stage's own reruns would have written. Its
-result is not part of this record.
+errors above, which is what the stage's own reruns would have written.
+Its repair session (23:27 to 23:36) kept the two nets, inserted 147 hold
+buffers, then buffered 84 nets in the slew repair, and ended at +5.2 ps
+setup and +10.0 ps hold on its estimates, with 774 cells added and 477 Vt
+swaps; the slew repair left hold over the target, so hold was not repaired
+a second time. The stage's detailed route and extraction had not ended
+when this was written.
 
 7. Not Run
 ==========
