@@ -265,8 +265,14 @@ Its repair session (23:27 to 23:36) kept the two nets, inserted 147 hold
 buffers, then buffered 84 nets in the slew repair, and ended at +5.2 ps
 setup and +10.0 ps hold on its estimates, with 774 cells added and 477 Vt
 swaps; the slew repair left hold over the target, so hold was not repaired
-a second time. The stage's detailed route and extraction had not ended
-when this was written.
+a second time. Its detailed route (23:36 to 00:47) ended with 5 markers
+after pass 17 (3 Lef58EolKeepOut, 1 Lef58SpacingEndOfLine, 1 Metal
+Spacing), so the stage stops again before finish. The stage's own figures
+on its extraction: setup at SS -8.3 ps (TNS -17.1 ps), hold at FF -0.1 ps,
+15 pins over the slew limit, 47,957 cells (``top_full_5``: +13.5 ps,
+-30.9 ps, 11 pins, 0 markers). Hold is nearly met; setup, slew and the
+router's markers are open, and the markers need a repair that the ECO's
+second router session, which serves open nets only, does not make.
 
 7. Not Run
 ==========

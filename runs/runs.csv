@@ -94,3 +94,4 @@ top_full_6,7a95a52,top,cts,1.5,0.0,10.0,n/a,n/a,6414.7,44521
 top_full_6_repair,7a95a52,top,global_route,-16.5,-17.1,-4.6,0,n/a,7148.5,47183
 top_full_6,7a95a52,top,detailed_route,-16.5,-23.1,-4.6,0,0,7148.5,47183
 top_full_6_eco,8ed923b,top,eco,-18.3,-25.6,-0.5,0,1,n/a,47878
+top_full_6_eco_2,586f9a6,top,eco,-8.3,-17.1,-0.1,0,5,n/a,47957

@@ -52,7 +52,9 @@ Open:
   slew repair repaired nothing after its two failed tries, and one Metal Spacing marker of the router, on which the
   stage stopped; finish, views and sign-off did not run (section 6). A slew repair that has stopped on RSZ-0074
   cannot repair slew in the same session (84 nets buffered when the two nets were kept from it from the start), so
-  the repair session now lists such nets and the stage runs it again (section 6.1). Not signed off
+  the repair session now lists such nets and the stage runs it again (section 6.1). Run so, the ECO's extracted
+  figures are -8.3 ps setup at SS, -0.1 ps hold at FF and 15 slew pins, with 5 router markers that the stage does not
+  repair, so it stops before finish. Not signed off
 - the top's last whole sign-off run, on top_full_5 (`signoff run signoff/ledger_bvh.toml -j 8`, 2 h 7 min), ends in
   SIGNOFF OPEN: 26 checks pass; slack (hold at FF -30.9 ps, inputs of tile 8), electrical (11 pins over the 320 ps
   slew limit at SS, worst 355.5 ps) and clocks (port skew of tile_rst_n_q[6], 189.2 ps against 62.5 ps) miss, each
