@@ -625,18 +625,32 @@ after the incremental global route and writes ``5_2_eco_repaired.odb``;
 ``eco_drt.tcl`` routes it in a session without the timing graph, the
 parasitics and the resizer, with glibc held to four heap arenas
 (``ECO_MALLOC_ARENAS``). When markers are left, ``eco_fix.tcl`` runs a
-second router session that gives nets at Recheck markers their wiring of
-the routed database back (when their pins are unchanged) and starts with a
-pass over the whole block, since a marker pass in a new session knows no
-markers. When only Recheck markers are left after that,
+second router session on the first session's database. Each signal net
+named at a marker of the first session, of any type, gets its wiring of
+the routed database back when its pins and cells are unchanged, and is
+routed again from its guides otherwise; supply nets keep their wiring.
+The session starts with a pass over the whole block, since a marker pass
+in a new session knows no markers. Until the flow of top_full_7 only nets
+at Recheck markers were taken, and top_full_6's ECO stopped on five other
+markers (end-of-line spacing on M4 in one buffered tile response net, M3
+spacing between a scan-enable net and VSS) that every marker pass of the
+first session had left in place; a second session run on that database
+with the new rule, at 4 threads, cleared all five and reported seven
+Metal Spacing markers between unchanged clock nets and VDD or VSS on M1
+and M2 instead, which its marker passes did not move (section 8 of
+runs/2026-12-24_top_full_6.rst).
+
+When markers are left after the second session, of any type,
 ``eco_recheck.tcl`` runs the router's rule check over the whole block and
-takes the database as the stage result only if no marker lies within
-1 um of a Recheck marker. A Recheck marker is the router's note that its
-connectivity check trimmed a redundant piece of a net without checking the
-rules again; in top_full_3 three scan-enable nets reached SDFHx1 SE pins at
-both ends of the pin's own M2 bar, and the trimmed end came back after
-every pass. Markers elsewhere in that whole-block check are listed, not
-judged; the sign-off command's routing check judges the layout.
+takes the database as the stage result only if no marker of that check
+lies within 1 um of a marker of the session. A Recheck marker is the
+router's note that its connectivity check trimmed a redundant piece of a
+net without checking the rules again; in top_full_3 three scan-enable nets
+reached SDFHx1 SE pins at both ends of the pin's own M2 bar, and the
+trimmed end came back after every pass. Run on top_full_6's first-session
+database, the check found all five of that session's markers again and
+failed the step (the same section). Markers elsewhere in the whole-block check are listed,
+not judged; the sign-off command's routing check judges the layout.
 
 Run again this way, the stage peaked at 40.9 GB, left 9 Recheck markers
 and none of the rule check's near them, and took the extracted top from

@@ -283,3 +283,44 @@ second router session, which serves open nets only, does not make.
   arrival): tried on a copy of this run's tree only;
 - the 11 slew pins of ``top_full_5``: the probe that was to describe their
   nets printed nothing (section 2.3).
+
+8. The ECO's Markers After the Run
+==================================
+
+Run on 2026-12-25 on copies of this run's ECO databases, in a probe folder
+outside the build, beside top_full_7's tree and global route.
+
+The first session's five markers, read back from its database
+(``5_2_eco_drc.odb``): ``net49506`` is a tile response net of five pins
+(``g_tile[8].u_tile/rsp_data[63]``, two placement buffers and two
+long-wire buffers); its three Lef58EolKeepOut markers and its
+Lef58SpacingEndOfLine marker lie in one 32 by 24 nm box on M4 at
+(331.121, 68.832), 1.9 um above tile 8, amid a cluster of BUFx5
+placement buffers. ``net45943`` is a scan-enable net (SE pins of
+``u_parser.margin_q`` and ``head_q`` registers); its Metal Spacing marker
+with VSS lies on M3 at (201.276, 160.937), by the SE pin of
+``u_parser.margin_q[0]_reg``.
+
+A second router session with the rule of ``eco_fix.tcl`` after this run
+(every signal net at a marker of any type gets its wiring of the routed
+database back, or is routed again where its pins changed; supply nets keep
+theirs), run at 4 threads on a copy of the database: both nets had the
+same pins as in the routed database and got its wiring back. The pass over
+the whole block ended with 84 markers, the first marker pass with 7, and
+every later pass, those that rip up the nets near the markers included,
+with the same 7; none of them on ``net49506`` or ``net45943``. All seven
+are Metal Spacing markers between clock nets and VDD or VSS on M1 and M2
+(``clknet_1_0_2_clk_core_regs``, ``clknet_0_clk_core``,
+``clknet_2_3_1_clk_core_regs`` and the delay-buffer nets
+``delaynet_0``, ``_4`` and ``_8`` of ``clk_core``), which the ECO did
+not change and which no session had reported before. The session was
+stopped while it placed fill (at 35 GB, beside the tree run), so it wrote
+no database, and the rule check was not run on its result.
+
+The router's rule check over the whole block (``eco_recheck.tcl`` of
+top_full_7's flow, which judges markers of every type), run at 4 threads
+on the first session's database with its marker report, took 18 minutes
+and found all five markers again among 692 (687 elsewhere), so the step
+failed there as it should::
+
+   eco: the rule check found 5 markers near the session's 5 markers and 687 elsewhere

@@ -378,7 +378,7 @@ proc buffer_tile_clocks {} {
 # top_full_6's tree (4_cts.odb) with placement parasitics, this found 88
 # registers on port paths and moved four, tile_rst_n_q[6] by 52.2 um from
 # 850.9 to 819.7 ps against a mean of 821.5 ps, and tile_rst_n_q[0] by
-# 153.6 um; no later stage has run with it.
+# 153.6 um. The first CTS run with it is top_full_7.
 set clock_port_window_ps 10
 set clock_port_trigger_ps 25
 
@@ -492,6 +492,10 @@ proc port_registers_to_mean {} {
                 [ord::dbu_to_microns $distance] [$beside getName] [$best getName]]
         }
     }
+    # The moves and new clock connections leave the estimate behind them:
+    # the next repair_clock_nets stopped with EST-0104 (inconsistent
+    # parasitics state) in the first CTS run with this step.
+    estimate_parasitics -placement
 }
 
 proc clock_tree_finish {} {

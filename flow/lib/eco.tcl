@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 # extract_parasitics drops the router's patches from the database in memory,
 # so this session writes its database before extraction and never after.
 # The repair runs on that copy in eco_route.tcl, with the SPEF written here.
-file delete -force $build/5_2_eco.odb $build/5_2_eco_placed.odb $build/5_2_eco_drc.odb \
+file delete -force $build/5_2_eco.odb $build/5_2_eco_placed.odb $build/5_2_eco_drc.odb $build/5_2_eco_drc_first.odb \
     $build/5_2_eco_repaired.odb $build/reports/eco_drc_before_fix.rpt
 if {$eco_repair} {
     write_db $build/5_2_eco_placed.odb

@@ -11,17 +11,23 @@ source flow/lib/common.tcl
 # the database that the first one left with markers (see "Open nets" below).
 if {![info exists eco_fix]} { set eco_fix 0 }
 
+# The second session takes the first session's database and report under
+# other names, so that a stop before its own routing leaves no
+# 5_2_eco_drc.odb and make reports the stop rather than the markers of the
+# first session.
 set ::clock_tree_built 1
 if {$eco_fix} {
-    load_stage $build/5_2_eco_drc.odb
+    if {![file exists $build/5_2_eco_drc.odb] || ![file exists $build/reports/eco_drc.rpt]} {
+        error "eco: the second session needs 5_2_eco_drc.odb and eco_drc.rpt of the first"
+    }
+    file rename -force $build/5_2_eco_drc.odb $build/5_2_eco_drc_first.odb
+    file rename -force $build/reports/eco_drc.rpt $build/reports/eco_drc_before_fix.rpt
+    load_stage $build/5_2_eco_drc_first.odb
 } else {
     load_stage $build/5_2_eco_repaired.odb
 }
 set_propagated_clock [all_clocks]
 set chip [ord::get_db_block]
-if {$eco_fix} {
-    file copy -force $build/reports/eco_drc.rpt $build/reports/eco_drc_before_fix.rpt
-}
 file delete -force $build/reports/eco_drc.rpt
 set no_access_file $build/eco_no_access_nets.txt
 
@@ -66,36 +72,55 @@ if {![info exists eco_route_near_passes]} {
     }
 }
 # ----------------------------------------------------------------------------
-# Open nets (second session only)
+# Nets at markers (second session only)
 # ----------------------------------------------------------------------------
 
 # In top_full_3 three scan-enable nets of 52 to 79 pins, which the repair had
 # sent to the router whole, stayed open after every pass: the router's
 # connectivity check left "Recheck" markers on their pieces, and a pass
 # that rips up only the net at a marker, or the nets near it, routes the
-# same piece again. The second session gives each such net back the wiring
-# it had in the routed database, where it was connected and clean, provided
-# that its pins are the same and none of its cells moved. Shapes that now
-# clash with the wiring of the ECO are then ordinary markers between two
-# nets, which the passes below repair where they are. A net whose pins
-# changed keeps no wiring and is routed again by the first pass.
+# same piece again. In top_full_6 the first session ended with five
+# markers of other types that every later pass, with or without the nets
+# near them, left where they were: end-of-line spacing on M4 between pieces
+# of one buffered tile response net, and M3 spacing between a scan-enable
+# net and a VSS via stack.
+#
+# The second session therefore takes every signal net named at a marker of
+# the first session, of any type. A net whose pins are the same as in the
+# routed database and none of whose cells moved gets the wiring it had
+# there back, where it was connected and clean; shapes that now clash with
+# the wiring of the ECO are then ordinary markers between two nets, which
+# the passes below repair where they are. Any other such net loses its
+# wiring and is routed again from its guides by the first pass. Supply nets
+# at a marker keep their wiring.
 set fix_restored 0
 set fix_unrouted 0
 if {$eco_fix} {
     remove_fillers
-    set open_nets {}
+    set marker_nets {}
+    set marker_types {}
     set channel [open $build/reports/eco_drc_before_fix.rpt r]
     set type ""
     foreach line [split [read $channel] \n] {
-        if {[regexp {^violation type: (\S+)} $line -> type]} continue
-        if {$type eq "Recheck" && [regexp {srcs: net:(\S+)} $line -> name]} {
-            lappend open_nets $name
+        if {[regexp {^violation type: (.*)$} $line -> type]} {
+            set type [string trim $type]
+            continue
+        }
+        if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {![regexp {^net:(\S+)$} $source -> name]} continue
+                set net [$chip findNet $name]
+                if {$net eq "NULL"} { error "eco: net $name at a $type marker not found" }
+                if {[$net getSigType] in {POWER GROUND}} continue
+                lappend marker_nets $name
+                dict lappend marker_types $name $type
+            }
         }
     }
     close $channel
-    set open_nets [lsort -unique $open_nets]
-    if {![llength $open_nets]} {
-        error "eco: no open net among the markers of the first session, see $build/reports/eco_drc_before_fix.rpt"
+    set marker_nets [lsort -unique $marker_nets]
+    if {![llength $marker_nets]} {
+        error "eco: no signal net at the markers of the first session, see $build/reports/eco_drc_before_fix.rpt"
     }
     set routed_db [odb::dbDatabase_create]
     odb::read_db $routed_db $build/5_route.odb
@@ -109,19 +134,19 @@ if {$eco_fix} {
         foreach bterm [$net getBTerms] { lappend places [list PIN [$bterm getName]] }
         return [lsort $places]
     }
-    foreach name $open_nets {
+    foreach name $marker_nets {
         set net [$chip findNet $name]
         set original [$routed findNet $name]
-        if {$net eq "NULL"} { error "eco: open net $name not found" }
+        set types [join [lsort -unique [dict get $marker_types $name]] ", "]
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         if {$original ne "NULL" && [$original getWire] ne "NULL"
             && [pin_places $net] eq [pin_places $original]} {
             [odb::dbWire_create $net] append [$original getWire]
             incr fix_restored
-            puts "eco: open net $name gets its wiring of the routed database back"
+            puts "eco: net $name ($types) gets its wiring of the routed database back"
         } else {
             incr fix_unrouted
-            puts "eco: open net $name has other pins than in the routed database and is routed again"
+            puts "eco: net $name ($types) has other pins than in the routed database and is routed again"
         }
     }
     odb::dbDatabase_destroy $routed_db

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_recheck.tcl: last step of the ECO when only Recheck markers are left
+# eco_recheck.tcl: last step of the ECO when the router leaves markers
 # ----------------------------------------------------------------------------
 
 # The router's connectivity check trims a net's redundant pieces, such as
@@ -10,13 +10,22 @@
 # scan-enable nets of 52 to 79 pins did so at the pins' M2 bars of SDFHx1
 # registers.
 #
-# This step runs after eco_fix.tcl when all markers it left are Recheck
-# markers. It runs the router's own rule check over the whole database that
-# the session wrote, and looks for markers within eco_recheck_margin_um of
-# each net's Recheck markers (ASAP7's spacing rules reach less than 0.1 um).
-# The stage result is that database when there is none; any other marker
-# type in the session's report, any marker found near a Recheck marker, or
-# a check that writes no report fails the stage.
+# The router's passes also judge each worker's region on its own. In a
+# second session on top_full_6's ECO database, which gave the five nets at
+# the first session's markers their routed wiring back and so cleared
+# those markers, the pass over the whole block reported seven Metal
+# Spacing markers between clock nets and VDD or VSS on M1 and M2 that no
+# earlier session had reported and that no later pass moved; the clock
+# nets had not been changed by the ECO.
+#
+# This step runs after eco_fix.tcl when markers are left, of any type. It
+# runs the router's own rule check over the whole database that the
+# session wrote, and looks for markers within eco_recheck_margin_um of each
+# of the session's markers (ASAP7's spacing rules reach less than 0.1 um).
+# The stage result is that database when there is none; any marker found
+# near one of the session's markers, or a check that writes no report,
+# fails the stage. The session's markers stay listed in eco_drc.rpt and
+# are counted in eco.metrics.
 
 source flow/lib/common.tcl
 
@@ -27,10 +36,9 @@ set chip [ord::get_db_block]
 set dbu [$chip getDbUnitsPerMicron]
 set margin [expr {round($eco_recheck_margin_um * $dbu)}]
 
-# Markers of the last session: type, net and box of each
-set boxes [dict create]
-set per_net [dict create]
-set count 0
+# Markers of the last session: type, nets and box of each
+set markers {}
+set per_type [dict create]
 set channel [open $build/reports/eco_drc.rpt r]
 set type ""
 set nets {}
@@ -48,33 +56,23 @@ foreach line [split [read $channel] \n] {
         continue
     }
     if {[regexp {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
-        incr count
-        if {$type ne "Recheck"} {
-            error "eco: a $type marker on $layer is left, which this step does not judge"
-        }
-        if {[llength $nets] != 1} {
-            error "eco: a Recheck marker without exactly one net ($nets)"
-        }
-        set name [lindex $nets 0]
+        if {$type eq ""} { error "eco: a marker box before any violation type in eco_drc.rpt" }
         set box [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
                       [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
-        if {[dict exists $boxes $name]} {
-            lassign [dict get $boxes $name] a0 b0 a1 b1
-            lassign $box c0 d0 c1 d1
-            set box [list [expr {min($a0, $c0)}] [expr {min($b0, $d0)}] [expr {max($a1, $c1)}] [expr {max($b1, $d1)}]]
-        }
-        dict set boxes $name $box
-        dict incr per_net $name
+        lappend markers [list $type $nets $layer $x0 $y0 $box]
+        dict incr per_type $type
         continue
     }
-    if {[string trim $line] ne "" && ![string match "*srcs:*" $line]} {
+    if {[string trim $line] ne ""} {
         error "eco: line of $build/reports/eco_drc.rpt not understood: $line"
     }
 }
 close $channel
+set count [llength $markers]
 if {$count == 0} {
     error "eco: no marker in $build/reports/eco_drc.rpt, so there is nothing for this step to judge"
 }
+set recheck_count [expr {[dict exists $per_type Recheck] ? [dict get $per_type Recheck] : 0}]
 
 # The router's rule check over the whole block. A check over a small box
 # reported a marker at the box's edge on the routed database before the ECO,
@@ -95,16 +93,17 @@ set text [read $channel]
 close $channel
 foreach {match x0 y0 x1 y1 layer} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
     set near ""
-    dict for {name box} $boxes {
-        lassign $box a0 b0 a1 b1
+    foreach marker $markers {
+        lassign [lindex $marker 5] a0 b0 a1 b1
         if {round($x0 * $dbu) <= $a1 && round($x1 * $dbu) >= $a0 && round($y0 * $dbu) <= $b1 && round($y1 * $dbu) >= $b0} {
-            set near $name
+            set near $marker
             break
         }
     }
     if {$near ne ""} {
         incr found
-        puts "eco: rule check marker at ($x0, $y0) - ($x1, $y1) on $layer, near the Recheck markers of $near"
+        lassign $near near_type near_nets near_layer near_x near_y
+        puts "eco: rule check marker at ($x0, $y0) - ($x1, $y1) on $layer, near the $near_type marker of [join $near_nets ,] at ($near_x, $near_y) on $near_layer"
     } else {
         incr elsewhere
     }
@@ -112,24 +111,26 @@ foreach {match x0 y0 x1 y1 layer} [regexp -all -inline {bbox = \(([-\d.]+), ([-\
 if {[regexp -all -line {^violation type:} $text] != $found + $elsewhere} {
     error "eco: $report has markers without a box that this step reads"
 }
-dict for {name box} $boxes {
-    puts [format "eco: %s, %d Recheck markers within %.3f %.3f %.3f %.3f" \
-        $name [dict get $per_net $name] {*}[lmap value $box {expr {$value / double($dbu)}}]]
+foreach marker $markers {
+    lassign $marker type nets layer x0 y0
+    puts "eco: session marker $type of [join $nets ,] at ($x0, $y0) on $layer"
 }
-puts "eco: the rule check found $found markers near the Recheck markers and $elsewhere elsewhere"
+puts "eco: the rule check found $found markers near the session's $count markers and $elsewhere elsewhere"
 
 set channel [open $build/reports/eco.metrics a]
-puts $channel [format "%-16s %s" recheck_markers $count]
+puts $channel [format "%-16s %s" recheck_markers $recheck_count]
+puts $channel [format "%-16s %s" session_markers $count]
 puts $channel [format "%-16s %s" recheck_drc $found]
 puts $channel [format "%-16s %s" recheck_elsewhere $elsewhere]
 close $channel
-puts "metric recheck_markers  $count"
+puts "metric recheck_markers  $recheck_count"
+puts "metric session_markers  $count"
 puts "metric recheck_drc      $found"
 puts "metric recheck_elsewhere $elsewhere"
 
 if {$found > 0} {
-    error "eco: the rule check found $found markers near the Recheck markers, see $report"
+    error "eco: the rule check found $found markers near the session's markers, see $report"
 }
 file rename -force $build/5_2_eco_drc.odb $build/5_2_eco.odb
 file delete -force $build/eco_no_access_nets.txt
-puts "eco: the $count Recheck markers are clean under the rule check, and the database is the stage result"
+puts "eco: the session's $count markers ([join [dict keys $per_type] {, }]) are clean under the rule check, and the database is the stage result"
