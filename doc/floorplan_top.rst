@@ -652,6 +652,20 @@ database, the check found all five of that session's markers again and
 failed the step (the same section). Markers elsewhere in the whole-block check are listed,
 not judged; the sign-off command's routing check judges the layout.
 
+The stage's sessions are run by ``flow/lib/eco_stage.sh``, in rounds;
+top_full_7 was started before this and ran one round. The top asks for two
+(``eco_rounds``): when the first round's extraction leaves setup or hold
+slack under zero or pins over the slew or capacitance limit, a second
+round repairs and routes that result again, with the first round's
+database, SPEF, reports and logs kept under ``_1`` and ``_round1`` names.
+When the second round fails, the stage result is the first round's
+database, and ``eco.metrics`` says so (``eco_round_failed``). The result
+is always the last round that ended, also when it reads worse than the one
+before. The tile asks for one round. The round logic was tried with a
+stand-in for OpenROAD only (the five cases: met after one round, met after
+two, missed after two, second round failed, first round failed); no top
+run has yet made a second round.
+
 Run again this way, the stage peaked at 40.9 GB, left 9 Recheck markers
 and none of the rule check's near them, and took the extracted top from
 -69.2 to -38.1 ps setup, -58.9 to -9.9 ps hold and 106 to 16 slew pins

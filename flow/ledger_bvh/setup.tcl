@@ -196,5 +196,10 @@ set eco_slew_target_ps   300
 # and 10 of their nets read 363 to 509 ps once routed and extracted (limit
 # 320), among the 16 pins over the limit at sign-off.
 set eco_repair_dont_use  {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}
+# top_full_6's ECO ended, on its extraction, at -8.3 ps setup (two
+# endpoints), -0.1 ps hold (one) and 15 pins over the slew limit, after one
+# round that added 774 cells. A second round starts from that result when
+# the first one misses a target (flow/lib/eco_stage.sh).
+set eco_rounds           2
 # The ECO routes with the detailed-route schedule of flow/lib/eco_route.tcl,
 # as the tile does.

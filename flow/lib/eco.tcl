@@ -3,9 +3,12 @@
 # ----------------------------------------------------------------------------
 
 source flow/lib/common.tcl
+# The ECO's input database, a name under $build: the routed database, or
+# the result of the round before when eco_stage.sh runs a later round.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
 
 set ::clock_tree_built 1
-load_stage $build/5_route.odb
+load_stage $build/$eco_input.odb
 set_propagated_clock [all_clocks]
 
 # extract_parasitics drops the router's patches from the database in memory,
@@ -27,9 +30,9 @@ if {$eco_repair} {
 # ASAP7 ships one extraction rule set, so both corners read the same SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_route.spef
+write_spef $build/$eco_input.spef
 foreach corner {ss ff} {
-    read_spef -corner $corner $build/5_route.spef
+    read_spef -corner $corner $build/$eco_input.spef
 }
 report_stage eco_start
 report_long_paths eco_start 200

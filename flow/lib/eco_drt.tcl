@@ -6,6 +6,9 @@
 # markers, eco_fix.tcl runs this script again on the database it left.
 
 source flow/lib/common.tcl
+# The ECO's input database, a name under $build: the routed database, or
+# the result of the round before when eco_stage.sh runs a later round.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
 
 # eco_fix.tcl sets eco_fix and sources this script for a second session on
 # the database that the first one left with markers (see "Open nets" below).
@@ -123,7 +126,7 @@ if {$eco_fix} {
         error "eco: no signal net at the markers of the first session, see $build/reports/eco_drc_before_fix.rpt"
     }
     set routed_db [odb::dbDatabase_create]
-    odb::read_db $routed_db $build/5_route.odb
+    odb::read_db $routed_db $build/$eco_input.odb
     set routed [[$routed_db getChip] getBlock]
     proc pin_places {net} {
         set places {}

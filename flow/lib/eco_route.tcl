@@ -3,6 +3,9 @@
 # ----------------------------------------------------------------------------
 
 source flow/lib/common.tcl
+# The ECO's input database, a name under $build: the routed database, or
+# the result of the round before when eco_stage.sh runs a later round.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
 
 set ::clock_tree_built 1
 load_stage $build/5_2_eco_placed.odb
@@ -23,7 +26,7 @@ file delete -force $build/reports/eco_drc.rpt
 remove_fillers
 estimate_parasitics -global_routing
 foreach corner {ss ff} {
-    read_spef -corner $corner $build/5_route.spef
+    read_spef -corner $corner $build/$eco_input.spef
 }
 global_route -start_incremental
 

@@ -53,8 +53,8 @@ inputs.cts       := flow/lib/common.tcl flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl 
                     $(BUILD)/3_place.odb
 inputs.grt       := flow/lib/common.tcl flow/lib/grt.tcl $(BUILD)/4_cts.odb
 inputs.route     := flow/lib/common.tcl flow/lib/route.tcl $(BUILD)/5_1_grt.odb
-inputs.eco       := flow/lib/common.tcl flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_drt.tcl \
-                    flow/lib/eco_fix.tcl flow/lib/eco_recheck.tcl $(BUILD)/5_route.odb
+inputs.eco       := flow/lib/common.tcl flow/lib/eco_stage.sh flow/lib/eco.tcl flow/lib/eco_route.tcl \
+                    flow/lib/eco_drt.tcl flow/lib/eco_fix.tcl flow/lib/eco_recheck.tcl $(BUILD)/5_route.odb
 inputs.finish    := flow/lib/common.tcl flow/lib/finish.tcl $(BUILD)/5_2_eco.odb
 inputs.views     := flow/lib/views.tcl flow/lib/stream.py flow/lib/timing_model.tcl flow/lib/model_tables.py \
                     $(wildcard $(BLOCK_DIR)/abstract.tcl) \
@@ -105,40 +105,13 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 	$(OPENROAD) -log $(BUILD)/logs/route.log flow/lib/route.tcl > /dev/null \
 	    || (tail -n 20 $(BUILD)/logs/route.log; exit 1)
 
-# The ECO's repair session stops on each net that the slew repair cannot
-# turn into a tree from its global route (RSZ-0074) and lists it in
-# eco_no_tree_nets.txt; it is run again, from the same database, until it
-# ends without a new net, at most eight times.
+# The ECO's sessions and rounds are run by flow/lib/eco_stage.sh (see its
+# header): the repair session is run again while it lists a net without a
+# global-route tree (RSZ-0074), the router's second session and rule check
+# follow when markers are left, and a block with eco_rounds above 1 starts
+# another round from the result while its extraction misses a target.
 $(BUILD)/5_2_eco.odb: $(BUILD)/eco.stamp
-	$(OPENROAD) -log $(BUILD)/logs/eco.log flow/lib/eco.tcl > /dev/null \
-	    || (tail -n 20 $(BUILD)/logs/eco.log; exit 1)
-	if [ -f $(BUILD)/5_2_eco_placed.odb ]; then \
-	    for try in 1 2 3 4 5 6 7 8; do \
-	        listed=$$(cat $(BUILD)/eco_no_tree_nets.txt 2>/dev/null | wc -l); \
-	        $(OPENROAD) -log $(BUILD)/logs/eco_route.log flow/lib/eco_route.tcl > /dev/null && break; \
-	        if [ $$try -lt 8 ] && [ $$(cat $(BUILD)/eco_no_tree_nets.txt 2>/dev/null | wc -l) -gt $$listed ]; then \
-	            echo "eco: repair session stopped on a net without a global-route tree, run again"; \
-	        else \
-	            tail -n 20 $(BUILD)/logs/eco_route.log; exit 1; \
-	        fi; \
-	    done; \
-	    MALLOC_ARENA_MAX=$(ECO_MALLOC_ARENAS) \
-	    $(OPENROAD) -log $(BUILD)/logs/eco_drt.log flow/lib/eco_drt.tcl > /dev/null \
-	        || [ -f $(BUILD)/5_2_eco_drc.odb ] \
-	        || { tail -n 20 $(BUILD)/logs/eco_drt.log; exit 1; }; \
-	    if [ -f $(BUILD)/5_2_eco_drc.odb ]; then \
-	        tail -n 3 $(BUILD)/logs/eco_drt.log; \
-	        MALLOC_ARENA_MAX=$(ECO_MALLOC_ARENAS) \
-	        $(OPENROAD) -log $(BUILD)/logs/eco_fix.log flow/lib/eco_fix.tcl > /dev/null \
-	            || [ -f $(BUILD)/5_2_eco_drc.odb ] \
-	            || { tail -n 20 $(BUILD)/logs/eco_fix.log; exit 1; }; \
-	    fi; \
-	    if [ -f $(BUILD)/5_2_eco_drc.odb ]; then \
-	        tail -n 3 $(BUILD)/logs/eco_fix.log; \
-	        $(OPENROAD) -log $(BUILD)/logs/eco_recheck.log flow/lib/eco_recheck.tcl > /dev/null \
-	            || { tail -n 20 $(BUILD)/logs/eco_recheck.log; exit 1; }; \
-	    fi; \
-	fi
+	flow/lib/eco_stage.sh $(BUILD) "$(OPENROAD)" $(ECO_MALLOC_ARENAS)
 
 $(BUILD)/6_final.odb: $(BUILD)/finish.stamp
 	$(OPENROAD) -log $(BUILD)/logs/finish.log flow/lib/finish.tcl > /dev/null \
