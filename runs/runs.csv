@@ -95,3 +95,8 @@ top_full_6_repair,7a95a52,top,global_route,-16.5,-17.1,-4.6,0,n/a,7148.5,47183
 top_full_6,7a95a52,top,detailed_route,-16.5,-23.1,-4.6,0,0,7148.5,47183
 top_full_6_eco,8ed923b,top,eco,-18.3,-25.6,-0.5,0,1,n/a,47878
 top_full_6_eco_2,586f9a6,top,eco,-8.3,-17.1,-0.1,0,5,n/a,47957
+top_full_7,479c6d1,top,cts,1.5,0.0,10.0,n/a,n/a,6414.4,44517
+top_full_7_repair,479c6d1,top,global_route,-22.3,-65.2,-4.6,0,n/a,7148.0,47171
+top_full_7,50e9d5a,top,detailed_route,-22.3,-73.6,-4.6,0,0,7148.0,47171
+top_full_7_eco_start,50e9d5a,top,eco,-106.4,-304.1,-36.5,0,0,n/a,47171
+top_full_7_eco_1,50e9d5a,top,eco,-35.1,-59.0,3.5,0,6,n/a,47870

@@ -1,0 +1,163 @@
+.. ----------------------------------------------------------------------------
+.. 2026-12-25_top_full_7.rst: seventh full run of ledger_bvh
+.. ----------------------------------------------------------------------------
+
+==================================
+ledger_bvh Seventh Full Run
+==================================
+
+1. Run
+======
+
+Run ``top_full_7`` starts from ``top_full_5``'s placement (the same
+``3_place.odb``, as ``top_full_6``; synthesis, floorplan and placement were
+not run again) and runs the tree step and every later stage by
+``make top-views FLOW_THREADS=8 TILE_STAGE=6_final`` on the tile views of
+``tile_full_5``. Against ``top_full_6`` (runs/2026-12-24_top_full_6.rst)
+the flow differs in four places:
+
+- ``flow/ledger_bvh/clock.tcl``, after the tree: a register on a port path
+  that stands more than 25 ps from its clock's mean arrival is hung on a
+  leaf net at the mean, beside one of its registers (8ed923b), followed by
+  a new estimate of the parasitics (479c6d1);
+- ``flow/lib/eco_drt.tcl``: the ECO's second router session takes the
+  nets at markers of every type, not only at Recheck markers (479c6d1);
+- ``flow/lib/eco_recheck.tcl``: the router's whole-block rule check judges
+  the markers of every type that the second session leaves (479c6d1);
+- ``flow/lib/eco_stage.sh``: the ECO runs a second round on its own result
+  when the first round's extraction misses setup, hold, slew or
+  capacitance (50e9d5a).
+
+The tree step was started at 01:37 with the flow of d0ab076 and stopped
+after its port-register moves with ``[ERROR EST-0104] inconsistent
+parasitics state`` in the next ``repair_clock_nets``; the same error came
+back on a copy of ``top_full_6``'s tree and went away with a new
+``estimate_parasitics -placement`` after the moves (479c6d1). The run of
+this record started at 01:43 with that flow. Its make was stopped during
+global route (the global-route session itself ran on to its end) and
+started again at 02:59 with the flow of 50e9d5a, which changes only the
+ECO; the tree and global route stages are those of 479c6d1.
+
+2. Tree Step
+============
+
+``4_cts.odb``, 01:43 to 01:52: +1.5 ps setup and +10.0 ps hold on
+placement parasitics, 44,517 cells (``top_full_6``: +1.5 ps, +10.0 ps,
+44,521). The lone-register step moved ``tile_rst_n_q[3]`` and
+``tile_rst_n_q[6]``, as in ``top_full_6``. The port-register step found 88
+registers on port paths; ``clk_core``'s mean arrival was 832.4 ps over
+4,467 registers, with 78 leaf nets of at least four registers within 10 ps
+of it, and it moved four registers::
+
+   tile_rst_n_q[6]           at 861.5 ps, moved 52.2 um
+   u_ingress_fifo.beat_q[97] at 863.4 ps, moved 12.6 um
+   u_arbiter.slot_addr_q[1][25] at 804.2 ps, moved 30.5 um
+   tile_rst_n_q[0]           at 896.5 ps, moved 153.6 um
+
+``clk_fabric`` (mean 221.6 ps over 633 registers) had none to move.
+
+3. Global Route
+===============
+
+``5_1_grt.odb``, 01:52 to 02:59: no overflow on any layer, 17.62% of the
+routing resource used (M4 29.23%, M2 28.03%, M6 20.38%). On global-route
+parasitics before the repair -161.7 ps setup and -62.8 ps hold; after the
+repair -22.3 ps setup and -4.6 ps hold, 47,171 cells (``top_full_6``:
+-16.5 ps, -4.6 ps, 47,183).
+
+4. Detailed Route
+=================
+
+``5_route.odb``, 02:59 to 04:28 (detailed route 1 h 12 min at 8 threads,
+peak 23.6 GB): 0 violations after the last pass, 47,171 cells.
+
+5. ECO, Round 1
+===============
+
+The stage started at 04:28 with ``flow/lib/eco_stage.sh``. Extracted
+before the repair (``eco_start``): setup at SS -106.4 ps (TNS -304.1 ps),
+hold at FF -36.5 ps, 194 pins over the slew limit, 0 over the capacitance
+limit (``top_full_6``: -42.6 ps, -23.1 ps, 235 pins). Seven of the eight
+setup misses run from bank 3's ``response_q`` into tile 0's ``rsp_data``;
+the eighth, -2.8 ps, from tile 5's ``req_valid`` into the arbiter. The
+worst path (``response_q[128]`` to ``g_tile[0].u_tile/rsp_data[851]``)
+spends 352 ps of its 834 ps in wires: it is a chain of the placement
+stage's buffers, BUFx2 and BUFx3 among them, and the wire into
+``place36581/A`` alone takes 117.9 ps with a 356.1 ps transition, over the
+320 ps limit. The same bank-3-to-tile-0 paths were the worst after global
+route (-22.3 ps on ``response_q[6]``, where wires take 330 ps of the data
+path's 768 ps).
+
+The repair session (04:32 to 04:36) swapped 373 drivers of slow nets to
+SLVT, held the 18 ps and 13 ps hold uncertainty at the 12 tile and 9 SRAM
+clock pins, and ended without a net lacking a global-route tree, at
++25.1 ps setup and +10.0 ps hold on its estimates: 699 cells added, 1
+resized or moved, 413 Vt swaps; 1,819 nets routed again and 3,243 signal
+nets without wiring sent to the router.
+
+The first router session (04:36 to 05:32, peak 42.3 GB) ended its whole
+block pass with 5,242 markers, its first marker pass with 71 and every
+later pass with the same 10: nine Recheck markers on two nets
+(``net45975``, three, and ``net45932``, six) and one Metal Spacing marker
+between ``net45975`` and VSS on M3. Its extraction: setup at SS -34.9 ps
+(TNS -58.5 ps; two endpoints, bank 3's ``response_q[126]`` and
+``[124]`` into tile 0), hold at FF +3.5 ps, 4 pins over the slew limit,
+47,870 cells. Setup read 60 ps worse extracted than on the repair
+session's estimates (+25.1 ps).
+
+The second router session (``eco_fix.tcl``, 05:33 to 06:08, peak
+31.6 GB) gave both nets their wiring of the routed database back (their
+pins were unchanged). Its pass over the whole block ended with 78
+markers, its first marker pass with 6 and every later pass with the same
+6, all Metal Spacing markers between clock nets of ``clk_core`` and VSS on
+M1 and M2, none on the two nets::
+
+   clknet_0_clk_core            (364.810, 167.904) M2
+   clknet_2_3_1_clk_core_regs   (439.114, 213.804) M2
+   delaynet_0_clk_core          (63.522, 172.773) M1 and (63.526, 172.764) M2
+   delaynet_4_clk_core          (160.042, 171.189) M2
+   delaynet_8_clk_core          (286.402, 169.569) M2
+
+Five of these six boxes are those of the probe on ``top_full_6``'s
+database (runs/2026-12-24_top_full_6.rst, section 8), on a tree built
+again; the nets are the top of the ``clk_core`` tree and its delay
+buffers, which the ECO did not change, and neither the route stage nor
+the ECO's first session reported them. The router's rule check over the
+whole block (``eco_recheck.tcl``, 06:08 to 06:14) found no marker within
+1 um of any of the six, and 570 elsewhere::
+
+   eco: the rule check found 0 markers near the session's 6 markers and 570 elsewhere
+   eco: the session's 6 markers (Metal Spacing) are clean under the rule check, and the database is the stage result
+
+Round 1's result, extracted: setup at SS -35.1 ps (TNS -59.0 ps, the same
+two endpoints), hold at FF +3.5 ps, 5 pins over the slew limit, 0 over the
+capacitance limit, 47,870 cells. Setup and slew miss, so the stage started
+round 2 from it at 06:14 (``5_2_eco_1.odb``).
+
+6. The Tile's ECO With the Round Script
+=======================================
+
+The scripts of 479c6d1 and 50e9d5a change the tile's ECO stage inputs.
+The tile's ECO stage was run again with the flow of 50e9d5a
+(``make tile-eco FLOW_THREADS=8``, 02:48 to 03:21) in a copy of the build
+folder outside the checkout: one round, as the tile asks, ending without
+markers. Its ``5_2_eco.odb`` is byte-identical to ``tile_full_5``'s, its
+SPEF differs only in the date line of the header, and its metrics are the
+same. The new stamp, database and reports were copied into the build
+folder, so the tile's finish and views did not run again on that
+account. ``make tile-views`` then wrote the tile's views again, since the
+views stage's stamp predated 5db604a: the LEF and the three Liberty files
+are byte-identical to the top's tile model, and the GDS differs only in
+its date records.
+
+7. Placement Buffers on the Bank Response Paths
+===============================================
+
+In every timing report of this run the worst setup paths run from bank 3's
+``response_q`` into tile 0's ``rsp_data`` through chains of the placement
+stage's buffers, among them BUFx2 and BUFx3 driving wires of 55 to 118 ps
+with transitions of 180 to 356 ps (section 5). The ECO's slew repair keeps
+BUFx2 and BUFx3 out (``eco_repair_dont_use``), the placement stage's
+``repair_design`` does not. A placement stage with the same cells kept out,
+or a shorter wire length for the bank response nets, needs a run from
+placement; it has not been made.

@@ -42,32 +42,31 @@ Closed:
 
 Open:
 
-- the top's run top_full_6 (`runs/2026-12-24_top_full_6.rst`): top_full_5's placement with a tree step that moves
-  lone registers and cuts clock wires at 100 um (7a95a52), and an ECO that repairs slew before hold with more hold
-  margin at the tile and SRAM clock pins, around two nets without a global-route tree (RSZ-0074, 8ed923b). Global
-  route without overflow, detailed route to 0 violations; extracted before the ECO, hold at FF -23.1 ps against
-  -68.0 ps in top_full_5. Its ECO repair session kept two nets from the slew repair and ended at +25.4 ps setup
-  and +10.0 ps hold on its estimates. Extracted after the ECO's detailed route: hold at FF -0.5 ps (top_full_5
-  -30.9 ps), setup at SS -18.3 ps (three endpoints, bank 3 into tile 0), 102 pins over the slew limit, since the
-  slew repair repaired nothing after its two failed tries, and one Metal Spacing marker of the router, on which the
-  stage stopped; finish, views and sign-off did not run (section 6). A slew repair that has stopped on RSZ-0074
-  cannot repair slew in the same session (84 nets buffered when the two nets were kept from it from the start), so
-  the repair session now lists such nets and the stage runs it again (section 6.1). Run so, the ECO's extracted
-  figures are -8.3 ps setup at SS, -0.1 ps hold at FF and 15 slew pins, with 5 router markers that the stage does not
-  repair, so it stops before finish. Not signed off
+- the top's run top_full_7 (`runs/2026-12-25_top_full_7.rst`): top_full_5's placement with the tree step that hangs
+  registers on port paths on a leaf at their clock's mean arrival (four moved), global route without overflow and
+  detailed route to 0 violations. Extracted before the ECO: -106.4 ps setup at SS, -36.5 ps hold at FF, 194 slew
+  pins. The ECO's first round (699 cells added) ended at -35.1 ps setup (two endpoints, bank 3 into tile 0),
+  +3.5 ps hold and 5 slew pins, with 6 router markers between `clk_core` tree nets and VSS that the router's
+  whole-block rule check did not find again; its second round (the ECO in rounds, 50e9d5a) was running when this
+  was written, and finish, views and sign-off of top_full_7 had not run
+- the worst setup paths of every top run since top_full_5 run from bank 3 into tile 0 through the placement stage's
+  buffers, BUFx2 and BUFx3 among them, on wires of up to 118 ps; the placement stage does not yet keep those cells
+  out, as the ECO does (`runs/2026-12-25_top_full_7.rst`, section 7). Extracted setup reads up to 60 ps worse than
+  the ECO's estimates on these paths
 - the top's last whole sign-off run, on top_full_5 (`signoff run signoff/ledger_bvh.toml -j 8`, 2 h 7 min), ends in
   SIGNOFF OPEN: 26 checks pass; slack (hold at FF -30.9 ps, inputs of tile 8), electrical (11 pins over the 320 ps
   slew limit at SS, worst 355.5 ps) and clocks (port skew of tile_rst_n_q[6], 189.2 ps against 62.5 ps) miss, each
   in `signoff/pending` (`runs/2026-12-24_top_full_5.rst`, section 9). The top's figures are not yet in
   `runs/signoff.csv`, since the run with `--record` has not been made
-- port skew: the tree step of 8ed923b hangs a register on a port path that stands more than 25 ps from its clock's
-  mean arrival on a leaf net at the mean; tried on a copy of top_full_6's tree only, no stage after it has run
-- slew: the 11 pins of top_full_5 are inputs of placement buffers and one tile input; their nets were not analysed
+- port skew: top_full_7's tree moved tile_rst_n_q[6] from 861.5 to a leaf at the mean of 832.4 ps on placement
+  parasitics; no sign-off figure yet
 - flat timing across the hierarchy on top_full_5 fails on hold at FF only: -42.4 ps inside tile 8 (setup at SS
   +1.0 ps; `runs/2026-12-24_top_full_5.rst`, section 10)
-- the top's ECO stage peaks at 41 GB in its router sessions and takes about an hour; it accepts Recheck markers after
-  the router's rule check finds no marker near them, and does not judge the rule check's other markers, which the
-  sign-off routing check does
+- the top's ECO stage peaks at 42 GB in its router sessions and takes about 1 h 45 min a round when markers are
+  left; it accepts a router marker of any type only when the router's whole-block rule check finds no marker within
+  1 um of it, and does not judge the rule check's other markers, which the sign-off routing check does. A fresh
+  router session over the whole block reports Metal Spacing markers between the `clk_core` tree's top nets and VSS
+  that the route stage did not report (top_full_6 probe and top_full_7); their cause is not known
 - `make signoff` has not yet been run end to end in one invocation; both levels were built by the make targets it
   calls, and only the tile has been rebuilt and signed off from a clean clone
 
