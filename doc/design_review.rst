@@ -89,7 +89,8 @@ in the last column. Bench runs are named as ``bench:RUN`` (top bench ``ledger_bv
        (runs/2026-12-23_top_full_4.rst): 0 overflow at 29.22% of M4 and 20.64% of M6, detailed route and ECO to 0
        markers; its sign-off routing check was not run, since its views were not written. top_full_6
        (runs/2026-12-24_top_full_6.rst, section 5): 0 overflow at 17.60% of all routing resources (per layer not
-       recorded) and detailed route to 0 violations
+       recorded) and detailed route to 0 violations. top_full_7 (runs/2026-12-25_top_full_7.rst, sections 3 and
+       4): 0 overflow at 29.23% of M4 and 20.38% of M6, detailed route to 0 violations
    * - R12
      - The tile outline is too small for its own flip-flops.
      - high
@@ -114,7 +115,9 @@ in the last column. Bench runs are named as ``bench:RUN`` (top bench ``ledger_bv
        (runs/2026-12-23_top_full_4.rst): 45,339 cells after the clock tree, 47,843 after the global-route repair
        and 48,610 after its ECO (767 added, 148 of them hold buffers). top_full_6
        (runs/2026-12-24_top_full_6.rst, sections 3 and 5): 44,521 cells after the clock tree (1,289 hold buffers) and
-       47,183 after the global-route repair (246 hold buffers)
+       47,183 after the global-route repair (246 hold buffers). top_full_7 (runs/2026-12-25_top_full_7.rst,
+       sections 2, 3 and 5): 44,517 cells after the clock tree, 47,171 after the global-route repair and 47,870
+       after the ECO's first round (699 added, 41 of them hold buffers)
    * - R15
      - The tile's M3 pins cannot be reached with the SRAMs against the tile rows.
      - medium

@@ -653,7 +653,7 @@ failed the step (the same section). Markers elsewhere in the whole-block check a
 not judged; the sign-off command's routing check judges the layout.
 
 The stage's sessions are run by ``flow/lib/eco_stage.sh``, in rounds;
-top_full_7 was started before this and ran one round. The top asks for two
+top_full_7 ran with them from its ECO on. The top asks for two
 (``eco_rounds``): when the first round's extraction leaves setup or hold
 slack under zero or pins over the slew or capacitance limit, a second
 round repairs and routes that result again, with the first round's
@@ -663,8 +663,12 @@ database, and ``eco.metrics`` says so (``eco_round_failed``). The result
 is always the last round that ended, also when it reads worse than the one
 before. The tile asks for one round. The round logic was tried with a
 stand-in for OpenROAD only (the five cases: met after one round, met after
-two, missed after two, second round failed, first round failed); no top
-run has yet made a second round.
+two, missed after two, second round failed, first round failed). The one
+top run with a second round, top_full_7, stopped in that round's repair
+session on RSZ-0074 eight times, each time on another net, also after a
+probe routed every net globally again first, so its stage result is the
+first round's database (runs/2026-12-25_top_full_7.rst, section 8); the
+cause is not known.
 
 Run again this way, the stage peaked at 40.9 GB, left 9 Recheck markers
 and none of the rule check's near them, and took the extracted top from

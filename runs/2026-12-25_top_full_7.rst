@@ -161,3 +161,71 @@ BUFx2 and BUFx3 out (``eco_repair_dont_use``), the placement stage's
 ``repair_design`` does not. A placement stage with the same cells kept out,
 or a shorter wire length for the bank response nets, needs a run from
 placement; it has not been made.
+
+8. ECO, Round 2
+===============
+
+Round 2 (06:14 to 06:39) extracted round 1's result again (-35.1 ps,
++3.5 ps, 5 slew pins, as above) and started its repair session from it.
+The session stopped on RSZ-0074 (no tree from the global route) eight
+times, each time on another net, and the stage's rule of at most eight
+tries ended the round::
+
+   eco: 7 nets without a tree from their global route kept from the slew repair: net31993 net32111 net38213
+        net35888 net34899 {u_dispatcher.g_lane\[1\].u_lane.dsp_data_q[37]} {g_bank\[0\].u_bank.response_q[8]}
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_parser.write_data_q\[119\]_reg/QN' and
+        net '_04105_' at grid (187815, 181545): found route to 1 pins, expected 2
+   eco: round 2 failed, the stage result is round 1's database (5_2_eco_1.odb)
+   eco: stage result from round 1
+
+In round 1 the same session, on the routed database, had stopped on no
+net. A probe of the repair session of round 2 (06:40 to 06:47, 6 threads,
+in a probe folder) that first routed every net globally again, with the
+global-route stage's settings, stopped on the first of the same nets
+(``net31993``, driven by ``place31993`` at (414.7, 69.3) um, beside the
+top edge of tile 8's neighbour), so the guides of round 1 are not the
+cause; that change was not kept. The cause is not known. The stage result
+is round 1's database, and ``eco.metrics`` counts the failure
+(``eco_round_failed 2``).
+
+9. Finish and Views
+===================
+
+Finish (06:39) and views (06:40 to 06:48) ran on round 1's result:
+setup at SS -35.1 ps (TNS -59.0 ps), hold at FF +3.5 ps, 47,870 cells,
+1.4% SLVT (flow's own figures on the extracted final database).
+
+10. Build Folder Incident
+=========================
+
+At 06:53 ``make top-snapshot SNAPSHOT_STAGE=6_final`` was started without
+``TILE_STAGE=6_final``, so its tile-view rule took the default tile stage
+(``4_cts``) and wrote the top's tile models again from the tile's tree
+database, which made the floorplan stage out of date; it ran the floorplan
+again and was stopped in placement at 07:12. ``3_place.odb`` and every later
+database were not touched. The whole sign-off run started at 06:52 on
+``top_full_7`` read the tile models from the same folder and was stopped at
+07:13 during its DRC. The tile's hand-off LEF and three Liberty files were
+copied back (their hashes equal those in the tree, global-route and route
+stamps), the floorplan was run again with them (byte-identical to the one
+of 06:59, so the tile models do not reach the floorplan database), and the
+placement stamp, whose content is then that of the placement that
+``3_place.odb`` came from, was given a date before that database. The
+tile GDS in the top's tile folder is now the one of 03:33 (section 6),
+which differs from the one merged into ``top_full_7``'s GDS only in its
+date records; the top's views stage will therefore run again.
+
+A timing-only sign-off run (``signoff run signoff/ledger_bvh.toml -j 8
+--only timing --out build/signoff_top7_timing``) was started at 07:14 on
+the restored files; it is no sign-off.
+
+11. Not Run
+===========
+
+- the whole sign-off run on ``top_full_7`` (stopped, section 10), and so
+  its DRC, LVS, routing, IR drop, power and port-skew figures;
+- flat timing across the hierarchy, the scan shift simulation and the
+  layout picture of ``top_full_7``;
+- a second ECO round that ends (section 8);
+- a placement stage that keeps BUFx2 and BUFx3 off the bank response
+  paths (section 7).

@@ -47,8 +47,11 @@ Open:
   detailed route to 0 violations. Extracted before the ECO: -106.4 ps setup at SS, -36.5 ps hold at FF, 194 slew
   pins. The ECO's first round (699 cells added) ended at -35.1 ps setup (two endpoints, bank 3 into tile 0),
   +3.5 ps hold and 5 slew pins, with 6 router markers between `clk_core` tree nets and VSS that the router's
-  whole-block rule check did not find again; its second round (the ECO in rounds, 50e9d5a) was running when this
-  was written, and finish, views and sign-off of top_full_7 had not run
+  whole-block rule check did not find again. Its second round (the ECO in rounds, 50e9d5a) stopped on a net without
+  a global-route tree (RSZ-0074) eight times, each on another net, so the stage result is the first round's
+  database. Finish and views ran on it; its whole sign-off run was stopped after a build-folder incident (section
+  10), and a timing-only run of the sign-off command followed; flat timing, scan shift and the layout picture have
+  not run on it
 - the worst setup paths of every top run since top_full_5 run from bank 3 into tile 0 through the placement stage's
   buffers, BUFx2 and BUFx3 among them, on wires of up to 118 ps; the placement stage does not yet keep those cells
   out, as the ECO does (`runs/2026-12-25_top_full_7.rst`, section 7). Extracted setup reads up to 60 ps worse than
