@@ -219,13 +219,67 @@ A timing-only sign-off run (``signoff run signoff/ledger_bvh.toml -j 8
 --only timing --out build/signoff_top7_timing``) was started at 07:14 on
 the restored files; it is no sign-off.
 
-11. Not Run
+11. Scan Shift and Layout Picture
+=================================
+
+``make top-scan-shift CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final``
+(07:20 to 07:26, 3 threads) on the final netlists::
+
+   PASS top_shift    12 of 12 chains shift as traced, lengths 310 to 444, 4 inverted
+   PASS tile_shift   96 of 96 chains shift as traced, lengths 501 to 502, 84 inverted
+   scan_shift: PASS
+
+The layout picture of the final top is ``runs/2026-12-25_top_full_7.png``
+(``make top-snapshot SNAPSHOT_STAGE=6_final TILE_STAGE=6_final``).
+
+12. Timing-Only Sign-off Run and Flat Timing
+============================================
+
+``signoff run signoff/ledger_bvh.toml -j 8 --only timing --out
+build/signoff_top7_timing`` (07:14 to 07:45; no sign-off, since only the
+timing group ran). The tool's lines::
+
+   OPEN  electrical   11 of 13 items passed, 1421 s
+           fail slew/func/SS: 5 pins over; worst place35381/A 0.3243 ns (at most 0.32), place44740/A 0.3243 ns (at most 0.32)
+           fail slew/shift/SS: 5 pins over; worst place35381/A 0.3243 ns (at most 0.32), place44740/A 0.3243 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 1424 s
+   FAIL  slack        41 of 43 items passed, 1425 s
+           fail setup/func/SS: -0.035083 ns (at least 0), g_bank[3].u_bank.response_q[126]_reg/QN to g_tile[0].u_tile/rsp_data[849]; 2 of 25138 endpoints miss, by 0.05897 ns in all
+           fail pending/hold/*: nothing fails under the pending row ledger_bvh:slack:hold/*: remove the row
+   PASS  corners      11 of 11 items passed, 1425 s
+   PASS  constrained  19 of 19 items passed, 1846 s
+   FAIL  clocks       16 of 17 items passed, 1846 s
+           fail pending/port_skew/*: nothing fails under the pending row ledger_bvh:clocks:port_skew/*: remove the row
+   PASS  exceptions   3 of 3 items passed, 1847 s
+   PASS  sdc          21 of 21 items passed, 1847 s
+   figures: period_ns=1.25 setup_slack_ns=-0.035083 hold_slack_ns=0.003525 timed_endpoints=50635 exceptions=20 excepted_endpoints=3800 max_delays_ns=3.75
+
+Hold is met in every mode and corner (worst +3.5 ps), and the port skew
+is 18.3 ps against the 62.5 ps limit (``top_full_5``: -30.9 ps hold,
+189.2 ps port skew), so the pending rows for hold and port skew were
+removed. Setup misses at SS in func on the two endpoints of section 5 and
+now has a pending row; 5 pins are over the slew limit, worst 324.3 ps
+(``top_full_5``: 11, worst 355.5 ps), under the slew row, whose figure was
+brought up to date.
+
+Flat timing across the hierarchy (``make flat-timing
+CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final``, 07:31 to 07:40)::
+
+   FLAT-TIMING PASS func  ff  setup WNS     358.9 ps  TNS         0.0 ps  hold WNS      2.0 ps  TNS       0.0 ps  (propagated clocks, SPEF)
+   FLAT-TIMING FAIL func  ss  setup WNS     -49.8 ps  TNS      -113.9 ps  hold WNS     24.4 ps  TNS       0.0 ps  (propagated clocks, SPEF)
+   FLAT-TIMING PASS shift ff  setup WNS     566.3 ps  TNS         0.0 ps  hold WNS      2.0 ps  TNS       0.0 ps  (propagated clocks, SPEF)
+   FLAT-TIMING PASS shift ss  setup WNS     230.3 ps  TNS         0.0 ps  hold WNS     24.4 ps  TNS       0.0 ps  (propagated clocks, SPEF)
+
+Flat hold now passes (``top_full_5``: -42.4 ps inside tile 8); flat setup
+at SS reads -49.8 ps, 14.7 ps worse than the top with the tile's models.
+The flat worst path was not read.
+
+13. Not Run
 ===========
 
 - the whole sign-off run on ``top_full_7`` (stopped, section 10), and so
-  its DRC, LVS, routing, IR drop, power and port-skew figures;
-- flat timing across the hierarchy, the scan shift simulation and the
-  layout picture of ``top_full_7``;
+  its function, logic, layout and decks checks (DRC, LVS, routing, IR
+  drop, power among them);
 - a second ECO round that ends (section 8);
 - a placement stage that keeps BUFx2 and BUFx3 off the bank response
   paths (section 7).

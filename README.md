@@ -7,7 +7,7 @@ at the slow corner (SS, 0.63 V, 100 C) in two levels: twelve copies of one harde
 contexts, a node tester and a separating-axis tester) and a top level (`ledger_bvh`) with four SRAM banks, the query
 queue, the 128-bit ingress and 64-bit egress AXI4-Stream ports and the control.
 
-![The top of run top_full_3 after its ECO and finish: two rows of six tiles around the spine with the SRAM row and the M6 straps shown](runs/2026-12-23_top_full_3.png)
+![The top of run top_full_7 after its ECO and finish: two rows of six tiles around the spine with the SRAM row and the M6 straps shown](runs/2026-12-25_top_full_7.png)
 
 ## Status
 
@@ -36,7 +36,7 @@ Closed:
   run of top_full_5 DRC, LVS,
   routing, IR drop (1.29% worst rail), power (202.4 mW), macros, crossings, equivalence, gate-level simulation and
   the tile views pass (`runs/2026-12-24_top_full_5.rst`, section 9)
-- scan shift through all 12 top and 96 tile chains on the final netlists of top_full_5
+- scan shift through all 12 top and 96 tile chains on the final netlists of top_full_5 and top_full_7
 - continuous integration: `.ci/run` in a clean clone of 586f9a6 with an empty HOME passed 18 steps of 18 in 16
   minutes 4 s (beside a top-level flow), among them coverage and mutants at both levels
 
@@ -49,22 +49,21 @@ Open:
   +3.5 ps hold and 5 slew pins, with 6 router markers between `clk_core` tree nets and VSS that the router's
   whole-block rule check did not find again. Its second round (the ECO in rounds, 50e9d5a) stopped on a net without
   a global-route tree (RSZ-0074) eight times, each on another net, so the stage result is the first round's
-  database. Finish and views ran on it; its whole sign-off run was stopped after a build-folder incident (section
-  10), and a timing-only run of the sign-off command followed; flat timing, scan shift and the layout picture have
-  not run on it
+  database. Finish and views ran on it. Its whole sign-off run was stopped after a build-folder incident (section
+  10); the sign-off command's timing group on it then passed hold (+3.5 ps at FF) and port skew (18.3 ps against
+  62.5 ps), and missed setup (-35.1 ps at SS, two endpoints) and slew (5 pins, worst 324.3 ps), both in
+  `signoff/pending`. Flat timing passes hold (+2.0 ps) and misses setup at SS (-49.8 ps); scan shift passes through
+  all 12 top and 96 tile chains (section 12). Its function, logic, layout and decks checks have not run
 - the worst setup paths of every top run since top_full_5 run from bank 3 into tile 0 through the placement stage's
   buffers, BUFx2 and BUFx3 among them, on wires of up to 118 ps; the placement stage does not yet keep those cells
   out, as the ECO does (`runs/2026-12-25_top_full_7.rst`, section 7). Extracted setup reads up to 60 ps worse than
   the ECO's estimates on these paths
 - the top's last whole sign-off run, on top_full_5 (`signoff run signoff/ledger_bvh.toml -j 8`, 2 h 7 min), ends in
   SIGNOFF OPEN: 26 checks pass; slack (hold at FF -30.9 ps, inputs of tile 8), electrical (11 pins over the 320 ps
-  slew limit at SS, worst 355.5 ps) and clocks (port skew of tile_rst_n_q[6], 189.2 ps against 62.5 ps) miss, each
-  in `signoff/pending` (`runs/2026-12-24_top_full_5.rst`, section 9). The top's figures are not yet in
+  slew limit at SS, worst 355.5 ps) and clocks (port skew of tile_rst_n_q[6], 189.2 ps against 62.5 ps) miss
+  (`runs/2026-12-24_top_full_5.rst`, section 9); the hold and port-skew rows of `signoff/pending` were removed when
+  top_full_7's timing group passed both. The top's figures are not yet in
   `runs/signoff.csv`, since the run with `--record` has not been made
-- port skew: top_full_7's tree moved tile_rst_n_q[6] from 861.5 to a leaf at the mean of 832.4 ps on placement
-  parasitics; no sign-off figure yet
-- flat timing across the hierarchy on top_full_5 fails on hold at FF only: -42.4 ps inside tile 8 (setup at SS
-  +1.0 ps; `runs/2026-12-24_top_full_5.rst`, section 10)
 - the top's ECO stage peaks at 42 GB in its router sessions and takes about 1 h 45 min a round when markers are
   left; it accepts a router marker of any type only when the router's whole-block rule check finds no marker within
   1 um of it, and does not judge the rule check's other markers, which the sign-off routing check does. A fresh
@@ -86,7 +85,7 @@ figure is an estimate.
 | Sustained bank words | at least 3.0 a cycle | 3.357 (`bank_words_per_cycle`, 3 threads a tile) | top bench, ec4c3d8 | met |
 | Tile setup at SS, 1.25 ns | no negative slack | +3.0 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
 | Tile hold at FF | no negative slack | +9.4 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
-| Top setup and hold | no negative slack | +13.5 ps setup at SS and -30.9 ps hold at FF (17 endpoints, inputs of tile 8), sign-off; flat timing +1.0 ps setup at SS and -42.4 ps hold at FF (inside tile 8) | top_full_5, 8982734 (runs/2026-12-24_top_full_5.rst, sections 9 and 10) | open |
+| Top setup and hold | no negative slack | -35.1 ps setup at SS (2 endpoints, bank 3 into tile 0) and +3.5 ps hold at FF, timing-only sign-off run; flat timing -49.8 ps setup at SS and +2.0 ps hold at FF | top_full_7, 50e9d5a (runs/2026-12-25_top_full_7.rst, section 12) | hold met, setup open |
 | Tile utilization | 58% | 58.42% placed | tile_full_3, 908aa84 | met |
 | Channels between tiles | at most 10 um | 5.292 um | top_full_2, dd6bf26 | met |
 | Uncertainty, derates, port delays | 40/75 ps setup, 8 ps hold, 5%, 1.0 ns in, 1.25 ns out | in the SDC of each mode; the sign-off sdc check passes on the tile | tile_full_4 | met |
@@ -95,7 +94,7 @@ figure is an estimate.
 | Scan chains | 8 per tile, 12 at the top, at most 600 flops | tile 8 of 501 to 502, top 12 of 310 to 444; shift passes on the final netlists | tile_full_5, top_full_5 (runs/2026-12-24_top_full_5.rst, section 10) | met |
 | Coverage | 90% of lines and branches | tile 99.4% and 99.2%, top 99.8% and 99.5% | ec4c3d8 | met |
 | Mutants | 85% of all, 70% in control logic | tile 28 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (survivors in runs/2026-12-22_mutants.rst) | ec4c3d8 | met |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top SIGNOFF OPEN: 26 checks pass, slack (hold at FF -30.9 ps), electrical (slew, 11 pins) and clocks (port skew 189.2 ps) miss, each in `signoff/pending` | tile_full_5, 8982734 (runs/2026-12-24_tile_full_5.rst); top_full_5, 8982734 (runs/2026-12-24_top_full_5.rst, section 9) | tile met, top open |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top: last whole run SIGNOFF OPEN on top_full_5 (26 checks pass; slack, electrical and clocks miss); the timing group on top_full_7 passes hold and port skew (18.3 ps) and misses setup (-35.1 ps) and slew (5 pins, worst 324.3 ps), each miss in `signoff/pending` | tile_full_5, 8982734 (runs/2026-12-24_tile_full_5.rst); top_full_5, 8982734 (runs/2026-12-24_top_full_5.rst, section 9); top_full_7, 50e9d5a (runs/2026-12-25_top_full_7.rst, section 12) | tile met, top open |
 
 ## Documents
 
