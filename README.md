@@ -37,8 +37,8 @@ Closed:
   routing, IR drop (1.29% worst rail), power (202.4 mW), macros, crossings, equivalence, gate-level simulation and
   the tile views pass (`runs/2026-12-24_top_full_5.rst`, section 9)
 - scan shift through all 12 top and 96 tile chains on the final netlists of top_full_5 and top_full_7
-- continuous integration: `.ci/run` in a clean clone of 586f9a6 with an empty HOME passed 18 steps of 18 in 16
-  minutes 4 s (beside a top-level flow), among them coverage and mutants at both levels
+- continuous integration: `.ci/run` in a clean clone of bc856fe with an empty HOME passed 18 steps of 18 in 10
+  minutes 40 s, among them coverage and mutants at both levels
 
 Open:
 
