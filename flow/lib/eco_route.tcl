@@ -124,14 +124,55 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
 # on global-route estimates, which read low where long wires run side by
 # side.
 proc slew_repair {} {
-    global eco_repair_dont_use
+    global eco_repair_dont_use eco_input
     if {[info exists eco_repair_dont_use]} {
         set_dont_use [get_lib_cells $eco_repair_dont_use]
     }
-    repair_design_around_broken_routes
+    if {$eco_input eq "5_route"} {
+        repair_design_around_broken_routes
+    } else {
+        repair_violating_nets
+    }
     if {[info exists eco_repair_dont_use]} {
         unset_dont_use [get_lib_cells $eco_repair_dont_use]
     }
+}
+
+# A later round repairs only the nets that are over the slew target
+# (eco_slew_target_ps) or the capacitance limit when the repair starts; the
+# target stands in for the Liberty limit while it runs, and every other
+# signal net is kept from it (dont_touch, on the database's nets, and given
+# back afterwards). In top_full_7 the second round's repair_design, open to
+# every net of round 1's routed result, stopped on RSZ-0074 on eight nets
+# in turn, none of them over a limit; the five pins over the slew limit
+# (324.3 ps at most) were inputs of placement-stage buffers. The target
+# leaves 20 ps for the difference between the estimate and extraction.
+proc repair_violating_nets {} {
+    global eco_slew_target_ps chip
+    set slew_limit [sta::time_sta_ui [sta::max_slew_check_limit]]
+    set_max_transition $eco_slew_target_ps [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set open [dict create]
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+        if {$net eq ""} continue
+        dict set open [get_full_name $net] 1
+    }
+    set kept {}
+    foreach net [$chip getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+        if {[dict exists $open [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend kept $net
+    }
+    puts "eco: slew repair of this round on [dict size $open] nets over $eco_slew_target_ps ps or the capacitance limit, [llength $kept] other nets kept from it"
+    set failed [catch {repair_design_around_broken_routes} message]
+    foreach net $kept { $net setDoNotTouch 0 }
+    set_max_transition $slew_limit [current_design]
+    if {$failed} { error $message }
 }
 
 # In top_full_6 the slew repair stopped at its start on nets whose global

@@ -84,12 +84,40 @@ keep_round() {
     done
 }
 
-# Round 1 from the routed database.
-rm -f $build/5_2_eco_[0-9]*.odb $build/5_2_eco_[0-9]*.spef $build/reports/eco*_round[0-9]* \
-    $build/logs/eco*_round[0-9]* $build/eco_no_tree_nets_round[0-9]*
-export ECO_INPUT=5_route
-run_round || exit 1
-round=1
+# Round 1 from the routed database. With ECO_FIRST_ROUND=n (n > 1, set by
+# hand, never by make) the stage starts at round n from the result that
+# round n-1 left in the build folder (5_2_eco_<n-1>.odb, its SPEF, reports
+# and logs), which is put back as it stood when that round ended; the files
+# of round n and later are removed. It serves a change that only later
+# rounds see, and the run record says so.
+first=${ECO_FIRST_ROUND:-1}
+if [ "$first" -eq 1 ]; then
+    rm -f $build/5_2_eco_[0-9]*.odb $build/5_2_eco_[0-9]*.spef $build/reports/eco*_round[0-9]* \
+        $build/logs/eco*_round[0-9]* $build/eco_no_tree_nets_round[0-9]*
+    export ECO_INPUT=5_route
+    run_round || exit 1
+    round=1
+else
+    round=$((first - 1))
+    for file in $build/5_2_eco_$round.odb $build/5_2_eco_$round.spef $build/reports/eco_round$round.metrics; do
+        [ -f $file ] || { echo "eco: $file is missing, round $first cannot start"; exit 1; }
+    done
+    for ((n = first; n <= 9; n++)); do
+        rm -f $build/5_2_eco_$n.odb $build/5_2_eco_$n.spef $build/reports/eco*_round${n}[._]* \
+            $build/logs/eco*_round${n}[._]* $build/eco_no_tree_nets_round$n.txt
+    done
+    rm -f $build/5_2_eco.odb $build/5_2_eco.spef $build/eco_no_tree_nets.txt
+    for file in $build/reports/eco*.rpt $build/reports/eco*.metrics $build/logs/eco*.log; do
+        case $file in *_round[0-9]*) continue;; esac
+        rm -f $file
+    done
+    mv $build/5_2_eco_$round.odb $build/5_2_eco.odb
+    mv $build/5_2_eco_$round.spef $build/5_2_eco.spef
+    for file in $build/reports/eco*_round$round.* $build/logs/eco*_round$round.* $build/eco_no_tree_nets_round$round.txt; do
+        [ -f $file ] && mv $file ${file/_round$round/}
+    done
+    echo "eco: round $round's result put back, the stage goes on from it"
+fi
 while [ $round -lt $rounds ]; do
     misses
     status=$?
