@@ -274,8 +274,10 @@ Flat hold now passes (``top_full_5``: -42.4 ps inside tile 8); flat setup
 at SS reads -49.8 ps, 14.7 ps worse than the top with the tile's models.
 The flat worst path was not read.
 
-13. Not Run
-===========
+13. Not Run (First Session)
+===========================
+
+At the end of the session of sections 1 to 12, these had not run:
 
 - the whole sign-off run on ``top_full_7`` (stopped, section 10), and so
   its function, logic, layout and decks checks (DRC, LVS, routing, IR
@@ -283,3 +285,162 @@ The flat worst path was not read.
 - a second ECO round that ends (section 8);
 - a placement stage that keeps BUFx2 and BUFx3 off the bank response
   paths (section 7).
+
+Sections 14 and later come from the next session on the same machine and
+build folder.
+
+14. ECO Round 2 With the Slew Repair Kept to Violating Nets
+===========================================================
+
+Commit d979be2 changes two ECO scripts:
+
+- ``flow/lib/eco_route.tcl``: in a later round the slew repair runs on
+  the nets over ``eco_slew_target_ps`` (300 ps) or the capacitance limit
+  only, with the target in place of the Liberty limit while it runs;
+  every other signal net is kept from it (``dont_touch`` on the database
+  nets, taken off afterwards). Round 1 takes the same steps as before.
+- ``flow/lib/eco_stage.sh``: ``ECO_FIRST_ROUND=n``, set by hand, starts
+  the stage at round n from the result that round n-1 left in the build
+  folder, put back as it stood when that round ended.
+
+The top's round 1 was not run again: its steps do not change, and its
+result (``5_2_eco_1.odb``, section 8) was kept. The ECO stamp was written
+with the new scripts (``tclsh flow/lib/stamp.tcl ledger_bvh eco ...``) and
+round 2 was started by hand::
+
+   BLOCK=ledger_bvh FLOW_THREADS=8 ECO_FIRST_ROUND=2 \
+       flow/lib/eco_stage.sh build/ledger_bvh "openroad -no_init -exit -threads 8" 4
+
+A clean rebuild runs both rounds in one stage; that has not been done
+with these scripts. The tile's ECO stage was run again with them
+(``make tile-eco FLOW_THREADS=8`` in a copy of the build folder, 08:36 to
+09:07, 13.1 GB peak): its ``5_2_eco.odb`` is byte-identical to
+``tile_full_5``'s and its metrics are equal, so its stamp, database,
+SPEF, reports and logs were copied into the build folder.
+
+The first try of round 2 (08:36) was killed by the kernel's out-of-memory
+killer at 08:59 in the router's first pass (37.9 GB resident), with the
+tile's ECO running beside it; the stage then fell back to round 1 as
+designed. The top's ECO router is to run alone. The second try ran alone
+(09:32 to 10:43). Its repair session::
+
+   Repair move sequence: VTSwapSpeed          WNS -35.083 -> 25.855 ps, 21 cells swapped to SLVT
+   eco: 21 drivers of slow nets swapped to SLVT
+   Inserted 6 hold buffers                     hold WNS -5.810 -> 10.020 ps (with the extra pin uncertainty)
+   eco: slew repair of this round on 129 nets over 300 ps or the capacitance limit, 51100 other nets kept from it
+   Inserted 128 buffers in 128 nets.
+   eco: 177 cells added, 0 resized or moved, 42 Vt swaps, 0 removed
+   eco: 953 signal nets without wiring go to the router
+
+No net stopped the repair on RSZ-0074. The estimate after the repair read
++1.3 ps setup, on ``g_bank[3].u_bank.response_q[87]`` into tile 6, with a
+new net (``wire52956`` to ``place37072/A``) estimated at 118.7 ps of wire
+and 360.6 ps of transition. The router::
+
+   eco: 3508 markers after pass 21 0 3 8 0 8 0.95 3 1
+   eco: 12 markers after pass 15 -4 8 16 32 128 0.95 0 0
+   eco: 0 markers after pass 7 -2 8 24 48 192 0.95 0 0
+
+Extracted (the stage's ``eco.metrics``): setup at SS +13.5 ps (TNS 0),
+hold at FF +3.0 ps, 0 pins over the slew limit, 0 over the capacitance
+limit, 0 router markers, 48,047 cells, 1.5% SLVT. The second router
+session and its rule check did not run, since no marker was left.
+Against round 1: setup -35.1 to +13.5 ps, hold +3.5 to +3.0 ps, slew pins
+5 to 0.
+
+15. Finish and Views After Round 2
+==================================
+
+``make top-views FLOW_THREADS=8 TILE_STAGE=6_final`` (10:44 to 11:00):
+finish and views ran again, nothing before them. Finish: setup +13.5 ps,
+hold +3.0 ps, 48,047 cells.
+
+Scan shift on the final netlists (``make top-scan-shift
+CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final CHECK_THREADS=3``, 11:02
+to 11:08)::
+
+   PASS top_trace    12 of 12 chains traced, lengths 310 to 444 (limit 600), 5056 of 5056 scan flops
+   PASS tile_trace   96 of 96 tile chains traced through 12 tiles, tile lengths 501 to 502, 4009 of 4009 tile scan flops
+   PASS tile_shift   96 of 96 chains shift as traced, lengths 501 to 502, 84 inverted
+   scan_shift: PASS
+
+Flat timing across the hierarchy (``make flat-timing
+CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final CHECK_THREADS=4``, 10:52
+to 10:59)::
+
+   FLAT-TIMING FAIL func  ff  setup WNS     362.0 ps  TNS         0.0 ps  hold WNS     -0.5 ps  TNS      -0.5 ps  (propagated clocks, SPEF)
+   FLAT-TIMING FAIL func  ss  setup WNS      -2.1 ps  TNS        -2.1 ps  hold WNS     24.4 ps  TNS       0.0 ps  (propagated clocks, SPEF)
+   FLAT-TIMING FAIL shift ff  setup WNS     565.9 ps  TNS         0.0 ps  hold WNS     -0.5 ps  TNS      -0.5 ps  (propagated clocks, SPEF)
+   FLAT-TIMING PASS shift ss  setup WNS     230.0 ps  TNS         0.0 ps  hold WNS     24.4 ps  TNS       0.0 ps  (propagated clocks, SPEF)
+
+Flat timing misses by one endpoint each way. Setup at SS: -2.1 ps from
+``g_bank[3].u_bank.response_q[128]_reg`` through the placement-stage
+buffers of section 7 (``place36585``, a BUFx2 with 108.9 ps, and
+``place36580``, a BUFx3 with 120.3 ps, each with its wire) and the tile's
+input buffer ``input2804`` into ``g_tile[0].u_tile/buffer_word[128]_reg``.
+The top with the tile's Liberty model reads +13.5 ps on the same bank
+response paths, so the model is about 15 ps kind to this input. Hold at
+FF: -0.5 ps into ``g_tile[8].u_tile/dsp_data_q[39]_reg``, through the
+ECO's ``hold52717`` and the tile's ``hold3533``; the model reads +3.0 ps
+at worst. Both are misses of the project's own check, which the sign-off
+command does not make (its timing is that of the tile's Liberty view, as
+its note says).
+
+16. Whole Sign-off Run on Round 2's Result
+==========================================
+
+``signoff run signoff/ledger_bvh.toml -j 8 --record`` (10:59 to 13:04),
+with the rows for setup, slew and the record taken out of
+``signoff/pending`` before it started. The tool's lines, with its notes
+left out::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 33 s
+   PASS  coverage     3 of 3 items passed, 42 s
+   PASS  size         2 of 2 items passed, 104 s
+   PASS  structure    6 of 6 items passed, 123 s
+   PASS  equiv        6 of 6 items passed, 129 s
+   PASS  gatesim      24 of 24 items passed, 231 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  rtl          7 of 7 items passed, 344 s
+   PASS  placement    4 of 4 items passed, 420 s
+   PASS  mutants      2 of 2 items passed, 620 s
+   PASS  lvs          7 of 7 items passed, 1848 s
+   PASS  grid         7 of 7 items passed, 2148 s
+   PASS  crossings    7 of 7 items passed, 2375 s
+   PASS  power        4 of 4 items passed, 3583 s
+   PASS  electrical   13 of 13 items passed, 4132 s
+   PASS  parasitics   3 of 3 items passed, 4136 s
+   PASS  slack        42 of 42 items passed, 4137 s
+   PASS  corners      11 of 11 items passed, 4137 s
+   PASS  macros       15 of 15 items passed, 4664 s
+   PASS  drc          3 of 3 items passed, 5334 s
+   PASS  ir           2 of 2 items passed, 6084 s
+   PASS  clocks       16 of 16 items passed, 6557 s
+   PASS  constrained  19 of 19 items passed, 6557 s
+   PASS  exceptions   3 of 3 items passed, 6557 s
+   PASS  sdc          21 of 21 items passed, 6557 s
+   PASS  routing      6 of 6 items passed, 7424 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ledger_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL ledger_bvh (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Items read from the run's report: setup at SS +13.5 ps
+(``g_bank[3].u_bank.response_q[128]_reg/QN`` to
+``g_tile[0].u_tile/rsp_data[851]``), hold +3.5 ps at worst, port skew
+18.4 ps at SS on ``clk_core`` (limit 62.5), clock-pin slew 34.4 ps at TT,
+no pin over the 320 ps slew limit, static IR drop 1.30% on VDD (9.12 mV)
+and 1.24% on VSS with ideal supplies on the M9 pins, power 116.7 mW
+(TT, func, the workload test; 70.7 mW of it in the macros). Against
+``top_full_5``'s 202.4 mW (156.3 mW in the macros) the power moved by the
+macros' share; the cause has not been analysed.
+
+The only miss is the levels check. The tile's own sign-off run (under
+the sign-off folder, SIGNOFF PASS on ``tile_full_5``, 2026-12-24) judged
+a tile GDS with another hash: the tile's views were written again on
+2026-12-25 at 03:33 (section 6), and that GDS differs from the one judged
+only in its date records. The top's GDS and tile folder carry the new
+one. The figures of this run are in ``runs/signoff.csv`` (``--record``).

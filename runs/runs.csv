@@ -101,3 +101,5 @@ top_full_7,50e9d5a,top,detailed_route,-22.3,-73.6,-4.6,0,0,7148.0,47171
 top_full_7_eco_start,50e9d5a,top,eco,-106.4,-304.1,-36.5,0,0,n/a,47171
 top_full_7_eco_1,50e9d5a,top,eco,-35.1,-59.0,3.5,0,6,n/a,47870
 top_full_7_final,50e9d5a,top,finish,-35.1,-59.0,3.5,0,n/a,n/a,47870
+top_full_7_eco_2,d979be2,top,eco,13.5,0.0,3.0,0,0,n/a,48047
+top_full_7_final_2,d979be2,top,finish,13.5,0.0,3.0,0,n/a,n/a,48047

@@ -1,4 +1,21 @@
 name,figure,value
+ledger_bvh,bench_bank_words_per_cycle,3.357
+ledger_bvh,bench_fetch_round_trip_cycles,4
+ledger_bvh,bench_workload_from_ns,4882.1
+ledger_bvh,bench_workload_to_ns,8937.1
+ledger_bvh,cell_area_um2,6810.6
+ledger_bvh,core_area_um2,161591
+ledger_bvh,die_area_um2,275961
+ledger_bvh,excepted_endpoints,3800
+ledger_bvh,exceptions,20
+ledger_bvh,hold_slack_ns,0.003522
+ledger_bvh,max_delays_ns,3.75
+ledger_bvh,period_ns,1.25
+ledger_bvh,power_mw,116.745
+ledger_bvh,setup_slack_ns,0.013456
+ledger_bvh,synth_cells,26746
+ledger_bvh,timed_endpoints,50635
+ledger_bvh,wire_length_um,2.65454e+06
 ledger_tile,bench_node_loop_cycles,1
 ledger_tile,cell_area_um2,5100.51
 ledger_tile,core_area_um2,8188.86

@@ -13,7 +13,10 @@ queue, the 128-bit ingress and 64-bit egress AXI4-Stream ports and the control.
 
 The tile is **signed off**: SIGNOFF PASS with 28 checks, first on tile_full_4 (commit e8803cf) and again on
 tile_full_5, rebuilt from an empty build folder with the flow of 8982734 (`runs/2026-12-24_tile_full_5.rst`). The
-top is **not signed off**: its latest whole sign-off run ends in SIGNOFF OPEN, with every miss in `signoff/pending`.
+top is **not signed off**: its latest whole sign-off run, on top_full_7 after the ECO's second round (d979be2),
+passes 28 checks, slack, electrical and clocks among them, and fails one, levels, because the tile's own sign-off
+run had judged a tile GDS written before the tile's views were written again with dates alone changed
+(`runs/2026-12-25_top_full_7.rst`, section 16).
 
 RTL freeze is declared at commit ec4c3d8. A later RTL change needs a reason from a run report, a review finding or a
 failing test, given in its commit message. One change has been made since: at ffbaae0 the collector selects a result
@@ -43,27 +46,27 @@ Closed:
 Open:
 
 - the top's run top_full_7 (`runs/2026-12-25_top_full_7.rst`): top_full_5's placement with the tree step that hangs
-  registers on port paths on a leaf at their clock's mean arrival (four moved), global route without overflow and
-  detailed route to 0 violations. Extracted before the ECO: -106.4 ps setup at SS, -36.5 ps hold at FF, 194 slew
-  pins. The ECO's first round (699 cells added) ended at -35.1 ps setup (two endpoints, bank 3 into tile 0),
-  +3.5 ps hold and 5 slew pins, with 6 router markers between `clk_core` tree nets and VSS that the router's
-  whole-block rule check did not find again. Its second round (the ECO in rounds, 50e9d5a) stopped on a net without
-  a global-route tree (RSZ-0074) eight times, each on another net, so the stage result is the first round's
-  database. Finish and views ran on it. Its whole sign-off run was stopped after a build-folder incident (section
-  10); the sign-off command's timing group on it then passed hold (+3.5 ps at FF) and port skew (18.3 ps against
-  62.5 ps), and missed setup (-35.1 ps at SS, two endpoints) and slew (5 pins, worst 324.3 ps), both in
-  `signoff/pending`. Flat timing passes hold (+2.0 ps) and misses setup at SS (-49.8 ps); scan shift passes through
-  all 12 top and 96 tile chains (section 12). Its function, logic, layout and decks checks have not run
-- the worst setup paths of every top run since top_full_5 run from bank 3 into tile 0 through the placement stage's
-  buffers, BUFx2 and BUFx3 among them, on wires of up to 118 ps; the placement stage does not yet keep those cells
-  out, as the ECO does (`runs/2026-12-25_top_full_7.rst`, section 7). Extracted setup reads up to 60 ps worse than
-  the ECO's estimates on these paths
-- the top's last whole sign-off run, on top_full_5 (`signoff run signoff/ledger_bvh.toml -j 8`, 2 h 7 min), ends in
-  SIGNOFF OPEN: 26 checks pass; slack (hold at FF -30.9 ps, inputs of tile 8), electrical (11 pins over the 320 ps
-  slew limit at SS, worst 355.5 ps) and clocks (port skew of tile_rst_n_q[6], 189.2 ps against 62.5 ps) miss
-  (`runs/2026-12-24_top_full_5.rst`, section 9); the hold and port-skew rows of `signoff/pending` were removed when
-  top_full_7's timing group passed both. The top's figures are not yet in
-  `runs/signoff.csv`, since the run with `--record` has not been made
+  registers on port paths on a leaf at their clock's mean arrival, global route without overflow and detailed route
+  to 0 violations; extracted before the ECO -106.4 ps setup at SS, -36.5 ps hold at FF, 194 slew pins. The ECO's
+  first round ended at -35.1 ps setup, +3.5 ps hold and 5 slew pins. Its second round, with the slew repair kept to
+  the 129 nets over 300 ps (d979be2), swapped 21 cells to SLVT, added 6 hold and 128 slew buffers and routed to 0
+  markers: extracted +13.5 ps setup at SS, +3.0 ps hold at FF, no pin over the slew or capacitance limit. That round
+  was started by hand from the kept first round (`ECO_FIRST_ROUND=2`), since the change leaves the first round's
+  steps as they were; the tile's ECO run again with the new scripts gave a byte-identical database. A clean rebuild
+  of the top with these scripts has not been run
+- the whole sign-off run on top_full_7 (`signoff run signoff/ledger_bvh.toml -j 8 --record`, 2 h 4 min) ends in
+  SIGNOFF FAIL on the levels check alone: 28 checks pass, among them slack (+13.5 ps setup at SS, +3.5 ps hold),
+  electrical, clocks (port skew 18.4 ps against 62.5 ps), DRC, LVS, routing, IR drop (1.30% worst rail) and power
+  (116.7 mW; top_full_5 read 202.4 mW, the difference is in the macros' share and has not been analysed). The levels
+  check needs the tile's own sign-off run on the same tile GDS; the tile's views were written again after that run,
+  with only the GDS's date records changed (section 16). The top's figures are now in `runs/signoff.csv`
+- flat timing across the hierarchy on top_full_7 misses by one endpoint each way: -2.1 ps setup at SS (bank 3 into
+  tile 0's `buffer_word`, through the placement stage's BUFx2 and BUFx3 buffers) and -0.5 ps hold at FF (into tile
+  8's `dsp_data_q[39]`); the top with the tile's Liberty model reads +13.5 and +3.0 ps, so the model is up to about
+  15 ps kind at these inputs (section 15)
+- the worst setup paths of every top run since top_full_5 run from bank 3 into tiles 0 and 6 through the placement
+  stage's buffers, BUFx2 and BUFx3 among them, on wires of up to 120 ps; the placement stage does not yet keep those
+  cells out, as the ECO does (`runs/2026-12-25_top_full_7.rst`, section 7)
 - the top's ECO stage peaks at 42 GB in its router sessions and takes about 1 h 45 min a round when markers are
   left; it accepts a router marker of any type only when the router's whole-block rule check finds no marker within
   1 um of it, and does not judge the rule check's other markers, which the sign-off routing check does. A fresh
@@ -85,16 +88,16 @@ figure is an estimate.
 | Sustained bank words | at least 3.0 a cycle | 3.357 (`bank_words_per_cycle`, 3 threads a tile) | top bench, ec4c3d8 | met |
 | Tile setup at SS, 1.25 ns | no negative slack | +3.0 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
 | Tile hold at FF | no negative slack | +9.4 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
-| Top setup and hold | no negative slack | -35.1 ps setup at SS (2 endpoints, bank 3 into tile 0) and +3.5 ps hold at FF, timing-only sign-off run; flat timing -49.8 ps setup at SS and +2.0 ps hold at FF | top_full_7, 50e9d5a (runs/2026-12-25_top_full_7.rst, section 12) | hold met, setup open |
+| Top setup and hold | no negative slack | +13.5 ps setup at SS and +3.5 ps hold, whole sign-off run; flat timing -2.1 ps setup at SS and -0.5 ps hold at FF (one endpoint each) | top_full_7 after ECO round 2, d979be2 (runs/2026-12-25_top_full_7.rst, sections 15 and 16) | met with the tile model, open flat |
 | Tile utilization | 58% | 58.42% placed | tile_full_3, 908aa84 | met |
 | Channels between tiles | at most 10 um | 5.292 um | top_full_2, dd6bf26 | met |
 | Uncertainty, derates, port delays | 40/75 ps setup, 8 ps hold, 5%, 1.0 ns in, 1.25 ns out | in the SDC of each mode; the sign-off sdc check passes on the tile | tile_full_4 | met |
-| SLVT share | at most 32% per level | tile 4.2%, top 7.7% | tile_full_4, top_full_3 | met |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.684% (worst rail); top 1.29% worst rail (9.0 mV), with ideal supplies on the M9 pins | tile_full_4; top_full_5 (runs/2026-12-24_top_full_5.rst, section 9) | met |
+| SLVT share | at most 32% per level | tile 4.2%, top 1.5% (the flow's count on the final database) | tile_full_4; top_full_7 after ECO round 2 | met |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.684% (worst rail); top 1.30% worst rail (9.12 mV), with ideal supplies on the M9 pins | tile_full_4; top_full_7 after ECO round 2 (runs/2026-12-25_top_full_7.rst, section 16) | met |
 | Scan chains | 8 per tile, 12 at the top, at most 600 flops | tile 8 of 501 to 502, top 12 of 310 to 444; shift passes on the final netlists | tile_full_5, top_full_5 (runs/2026-12-24_top_full_5.rst, section 10) | met |
 | Coverage | 90% of lines and branches | tile 99.4% and 99.2%, top 99.8% and 99.5% | ec4c3d8 | met |
 | Mutants | 85% of all, 70% in control logic | tile 28 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (survivors in runs/2026-12-22_mutants.rst) | ec4c3d8 | met |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top: last whole run SIGNOFF OPEN on top_full_5 (26 checks pass; slack, electrical and clocks miss); the timing group on top_full_7 passes hold and port skew (18.3 ps) and misses setup (-35.1 ps) and slew (5 pins, worst 324.3 ps), each miss in `signoff/pending` | tile_full_5, 8982734 (runs/2026-12-24_tile_full_5.rst); top_full_5, 8982734 (runs/2026-12-24_top_full_5.rst, section 9); top_full_7, 50e9d5a (runs/2026-12-25_top_full_7.rst, section 12) | tile met, top open |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top SIGNOFF FAIL on levels alone (28 checks pass; the tile's own run judged a tile GDS that differs in its date records) | tile_full_5, 8982734 (runs/2026-12-24_tile_full_5.rst); top_full_7 after ECO round 2, d979be2 (runs/2026-12-25_top_full_7.rst, section 16) | tile met, top open |
 
 ## Documents
 
