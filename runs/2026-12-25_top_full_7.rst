@@ -435,8 +435,13 @@ Items read from the run's report: setup at SS +13.5 ps
 no pin over the 320 ps slew limit, static IR drop 1.30% on VDD (9.12 mV)
 and 1.24% on VSS with ideal supplies on the M9 pins, power 116.7 mW
 (TT, func, the workload test; 70.7 mW of it in the macros). Against
-``top_full_5``'s 202.4 mW (156.3 mW in the macros) the power moved by the
-macros' share; the cause has not been analysed.
+``top_full_5``'s 202.4 mW (156.3 mW in the macros) the macros' share is
+85.6 mW lower, which is twelve times the tile's own run's 7.13 mW: with no
+tile run on this GDS (the levels miss below), the power check counted the
+tiles at what their Liberty states, which is nothing, as its note says
+("the power of fakeram7_256x256, ledger_tile, fakeram7_64x256 is only what
+Liberty and power.macro_mw state, if anything"). The recorded
+``power_mw`` of this run therefore leaves the tiles out.
 
 The only miss is the levels check. The tile's own sign-off run (under
 the sign-off folder, SIGNOFF PASS on ``tile_full_5``, 2026-12-24) judged
@@ -444,3 +449,17 @@ a tile GDS with another hash: the tile's views were written again on
 2026-12-25 at 03:33 (section 6), and that GDS differs from the one judged
 only in its date records. The top's GDS and tile folder carry the new
 one. The figures of this run are in ``runs/signoff.csv`` (``--record``).
+
+17. The Tile's Sign-off on Its Current GDS
+==========================================
+
+``signoff run signoff/ledger_tile.toml -j 8`` (13:04 to 13:14) on the
+tile's build folder as it stands: ``tile_full_5``'s databases, with the
+ECO's stamp and files of section 14 and the views of 03:33 (section 6)::
+
+   SIGNOFF PASS ledger_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Every figure is the one recorded in ``runs/signoff.csv`` (the record
+check passes 15 of 15): setup +3.0 ps, hold +9.4 ps, 7.13 mW, 16,336
+timed endpoints. This run judges the tile GDS that the top's tile folder
+and GDS carry.

@@ -40,8 +40,8 @@ Closed:
   routing, IR drop (1.29% worst rail), power (202.4 mW), macros, crossings, equivalence, gate-level simulation and
   the tile views pass (`runs/2026-12-24_top_full_5.rst`, section 9)
 - scan shift through all 12 top and 96 tile chains on the final netlists of top_full_5 and top_full_7
-- continuous integration: `.ci/run` in a clean clone of bc856fe with an empty HOME passed 18 steps of 18 in 10
-  minutes 40 s, among them coverage and mutants at both levels
+- continuous integration: `.ci/run` in a clean clone of 8a6aabb with an empty HOME passed 18 steps of 18 in 13
+  minutes 46 s (beside a sign-off run of the tile), among them coverage and mutants at both levels
 
 Open:
 
@@ -57,7 +57,7 @@ Open:
 - the whole sign-off run on top_full_7 (`signoff run signoff/ledger_bvh.toml -j 8 --record`, 2 h 4 min) ends in
   SIGNOFF FAIL on the levels check alone: 28 checks pass, among them slack (+13.5 ps setup at SS, +3.5 ps hold),
   electrical, clocks (port skew 18.4 ps against 62.5 ps), DRC, LVS, routing, IR drop (1.30% worst rail) and power
-  (116.7 mW; top_full_5 read 202.4 mW, the difference is in the macros' share and has not been analysed). The levels
+  (116.7 mW, without the twelve tiles' 85.6 mW, since no tile run had judged that GDS). The levels
   check needs the tile's own sign-off run on the same tile GDS; the tile's views were written again after that run,
   with only the GDS's date records changed (section 16). The top's figures are now in `runs/signoff.csv`
 - flat timing across the hierarchy on top_full_7 misses by one endpoint each way: -2.1 ps setup at SS (bank 3 into
