@@ -463,3 +463,87 @@ Every figure is the one recorded in ``runs/signoff.csv`` (the record
 check passes 15 of 15): setup +3.0 ps, hold +9.4 ps, 7.13 mW, 16,336
 timed endpoints. This run judges the tile GDS that the top's tile folder
 and GDS carry.
+
+18. Findings for the Next Runs
+==============================
+
+- The views stage writes GDS with KLayout's default options, which put
+  the date of writing into the GDS. Writing the views again therefore
+  gives a GDS with a new hash that no sign-off run has judged, which is
+  what failed the levels check of section 16. Writing without the date
+  records (``gds2_write_timestamps`` off in KLayout's save options) would
+  make the GDS repeat exactly; that change has not been made, since it
+  changes the views of both levels and with them the judged GDS.
+- In round 2 the setup repair by Vt swaps reached +25.9 ps against the
+  25 ps margin; the slew repair's 128 buffers then took the estimate to
+  +1.3 ps, with no setup repair after them, and extraction read +13.5 ps.
+  Flat timing, 15 ps harder than the tile's model at bank 3's inputs of
+  tile 0, misses by 2.1 ps. A setup repair by Vt swaps after the slew
+  repair (footprints unchanged, so no new wiring) has not been tried.
+- A clean rebuild of the top with the scripts of d979be2 runs round 1 and
+  round 2 in one stage; it has not been run. The top's flow from
+  placement to views took about 6 h over the runs of this record, and its
+  whole sign-off run 2 h, so a clean rebuild and its sign-off do not fit
+  in one working session on this machine.
+
+19. Whole Sign-off Run With the Tile Judged
+===========================================
+
+After section 17, ``signoff run signoff/ledger_bvh.toml -j 8 --record``
+(13:20 to 15:17) on the same top files. A run without ``--record``,
+started at 13:15, was stopped at 13:19: it would have compared the power
+with the 116.7 mW recorded in section 16, which left the tiles out. The
+tool's lines, with its notes left out::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 22 s
+   PASS  coverage     3 of 3 items passed, 27 s
+   PASS  size         2 of 2 items passed, 74 s
+   PASS  structure    6 of 6 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 98 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  gatesim      24 of 24 items passed, 203 s
+   PASS  rtl          7 of 7 items passed, 310 s
+   PASS  crossings    7 of 7 items passed, 348 s
+   PASS  mutants      2 of 2 items passed, 560 s
+   PASS  power        4 of 4 items passed, 1169 s
+   PASS  placement    4 of 4 items passed, 2163 s
+   PASS  parasitics   3 of 3 items passed, 2996 s
+   PASS  electrical   13 of 13 items passed, 2996 s
+   PASS  slack        42 of 42 items passed, 2997 s
+   PASS  corners      11 of 11 items passed, 2997 s
+   PASS  lvs          7 of 7 items passed, 3396 s
+   PASS  grid         7 of 7 items passed, 4098 s
+   PASS  constrained  19 of 19 items passed, 4523 s
+   PASS  clocks       16 of 16 items passed, 4523 s
+   PASS  exceptions   3 of 3 items passed, 4523 s
+   PASS  sdc          21 of 21 items passed, 4524 s
+   PASS  macros       15 of 15 items passed, 5192 s
+   PASS  drc          3 of 3 items passed, 5724 s
+   PASS  ir           2 of 2 items passed, 5893 s
+   PASS  routing      6 of 6 items passed, 7031 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_bank_words_per_cycle=3.357 bench_workload_from_ns=4882.1 bench_workload_to_ns=8937.1 bench_fetch_round_trip_cycles=4 synth_cells=26746 die_area_um2=2.7596e+05 core_area_um2=1.6159e+05 cell_area_um2=6810.6 wire_length_um=2.6545e+06 power_mw=202.33 period_ns=1.25 setup_slack_ns=0.013456 hold_slack_ns=0.003522 timed_endpoints=50635 exceptions=20 excepted_endpoints=3800 max_delays_ns=3.75
+   SIGNOFF PASS ledger_bvh: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The power is now 202.3 mW, 116.7 mW plus the twelve tiles' 85.6 mW, as
+section 16 expected; every other figure equals that run's. The figures
+are in ``runs/signoff.csv``. The record check was not compared in this
+run, since ``--record`` writes the figures; the next run without it
+compares them.
+
+What this sign-off covers: the top as built in the build folder, from
+``top_full_5``'s placement through the tree, global route and route of
+``top_full_7`` (flows of 479c6d1 and 50e9d5a), ECO round 1 with the
+scripts of 50e9d5a and ECO round 2 with those of d979be2, started by hand
+(section 14); the tile of ``tile_full_5``. Neither level has been rebuilt
+from a clean checkout with the flow of d979be2, and ``make signoff`` has
+not been run end to end. The flat timing of the project's own check
+misses by 2.1 ps (setup) and 0.5 ps (hold), section 15; the sign-off
+command times the tiles by their Liberty views.

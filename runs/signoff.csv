@@ -11,7 +11,7 @@ ledger_bvh,exceptions,20
 ledger_bvh,hold_slack_ns,0.003522
 ledger_bvh,max_delays_ns,3.75
 ledger_bvh,period_ns,1.25
-ledger_bvh,power_mw,116.745
+ledger_bvh,power_mw,202.329
 ledger_bvh,setup_slack_ns,0.013456
 ledger_bvh,synth_cells,26746
 ledger_bvh,timed_endpoints,50635

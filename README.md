@@ -11,12 +11,14 @@ queue, the 128-bit ingress and 64-bit egress AXI4-Stream ports and the control.
 
 ## Status
 
-The tile is **signed off**: SIGNOFF PASS with 28 checks, first on tile_full_4 (commit e8803cf) and again on
-tile_full_5, rebuilt from an empty build folder with the flow of 8982734 (`runs/2026-12-24_tile_full_5.rst`). The
-top is **not signed off**: its latest whole sign-off run, on top_full_7 after the ECO's second round (d979be2),
-passes 28 checks, slack, electrical and clocks among them, and fails one, levels, because the tile's own sign-off
-run had judged a tile GDS written before the tile's views were written again with dates alone changed
-(`runs/2026-12-25_top_full_7.rst`, section 16).
+Both levels are **signed off** by the sign-off command. The tile: SIGNOFF PASS with 28 checks on tile_full_4
+(commit e8803cf), on tile_full_5, rebuilt from an empty build folder with the flow of 8982734
+(`runs/2026-12-24_tile_full_5.rst`), and again on its current views (`runs/2026-12-25_top_full_7.rst`, section
+17). The top: SIGNOFF PASS with 29 checks on top_full_7 after its second ECO round (flow of d979be2), with the
+tile judged at the levels check (`runs/2026-12-25_top_full_7.rst`, section 19). That top was built by stages over
+several runs (top_full_5's placement, top_full_7's tree to route, ECO round 2 started by hand from round 1); a clean
+rebuild of it and `make signoff` end to end have not been run, and the project's own flat timing across both
+levels misses by 2.1 ps setup and 0.5 ps hold (see Open).
 
 RTL freeze is declared at commit ec4c3d8. A later RTL change needs a reason from a run report, a review finding or a
 failing test, given in its commit message. One change has been made since: at ffbaae0 the collector selects a result
@@ -33,6 +35,10 @@ Closed:
 - the tile: SIGNOFF PASS (28 checks) on tile_full_4 and tile_full_5; the tile rebuilt from fresh clones
   (tile_clean, tile_clean_2) gave the same stage figures, netlist and models; its figures are in
   `runs/signoff.csv` from a run with `--record`
+- the top: SIGNOFF PASS (29 checks) on top_full_7 after ECO round 2, among them slack (+13.5 ps setup at SS, +3.5
+  ps hold), electrical (no pin over the slew limit), clocks (port skew 18.4 ps against 62.5 ps), DRC, LVS, routing,
+  IR drop (1.30% worst rail) and power (202.3 mW on the workload test at TT); its figures are in `runs/signoff.csv`
+  from that run, made with `--record` (`runs/2026-12-25_top_full_7.rst`, section 19)
 - the project's own checks on the finished tile: floorplan and scan targets, and the scan shift through all 8 chains
 - the top from synthesis to GDS and views (top_full_2, top_full_3 and top_full_5), with global route without
   overflow and detailed route to 0 violations; top_full_5's ECO ended with 0 router markers. In the whole sign-off
@@ -53,13 +59,12 @@ Open:
   markers: extracted +13.5 ps setup at SS, +3.0 ps hold at FF, no pin over the slew or capacitance limit. That round
   was started by hand from the kept first round (`ECO_FIRST_ROUND=2`), since the change leaves the first round's
   steps as they were; the tile's ECO run again with the new scripts gave a byte-identical database. A clean rebuild
-  of the top with these scripts has not been run
-- the whole sign-off run on top_full_7 (`signoff run signoff/ledger_bvh.toml -j 8 --record`, 2 h 4 min) ends in
-  SIGNOFF FAIL on the levels check alone: 28 checks pass, among them slack (+13.5 ps setup at SS, +3.5 ps hold),
-  electrical, clocks (port skew 18.4 ps against 62.5 ps), DRC, LVS, routing, IR drop (1.30% worst rail) and power
-  (116.7 mW, without the twelve tiles' 85.6 mW, since no tile run had judged that GDS). The levels
-  check needs the tile's own sign-off run on the same tile GDS; the tile's views were written again after that run,
-  with only the GDS's date records changed (section 16). The top's figures are now in `runs/signoff.csv`
+  of the top with these scripts has not been run; the top's flow from placement to views takes about 6 h and its
+  whole sign-off run 2 h
+- the views stage writes the date into each GDS, so writing views again gives a GDS that no sign-off run has judged:
+  top_full_7's first whole sign-off run failed the levels check alone for that reason, and passed 28 checks; after
+  the tile's sign-off on its current GDS, the second whole run gave SIGNOFF PASS (sections 16, 17 and 19). Writing
+  GDS without date records has not been made
 - flat timing across the hierarchy on top_full_7 misses by one endpoint each way: -2.1 ps setup at SS (bank 3 into
   tile 0's `buffer_word`, through the placement stage's BUFx2 and BUFx3 buffers) and -0.5 ps hold at FF (into tile
   8's `dsp_data_q[39]`); the top with the tile's Liberty model reads +13.5 and +3.0 ps, so the model is up to about
@@ -88,16 +93,16 @@ figure is an estimate.
 | Sustained bank words | at least 3.0 a cycle | 3.357 (`bank_words_per_cycle`, 3 threads a tile) | top bench, ec4c3d8 | met |
 | Tile setup at SS, 1.25 ns | no negative slack | +3.0 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
 | Tile hold at FF | no negative slack | +9.4 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
-| Top setup and hold | no negative slack | +13.5 ps setup at SS and +3.5 ps hold, whole sign-off run; flat timing -2.1 ps setup at SS and -0.5 ps hold at FF (one endpoint each) | top_full_7 after ECO round 2, d979be2 (runs/2026-12-25_top_full_7.rst, sections 15 and 16) | met with the tile model, open flat |
+| Top setup and hold | no negative slack | +13.5 ps setup at SS and +3.5 ps hold, whole sign-off run; flat timing -2.1 ps setup at SS and -0.5 ps hold at FF (one endpoint each) | top_full_7 after ECO round 2, d979be2 (runs/2026-12-25_top_full_7.rst, sections 15 and 19) | met with the tile model, open flat |
 | Tile utilization | 58% | 58.42% placed | tile_full_3, 908aa84 | met |
 | Channels between tiles | at most 10 um | 5.292 um | top_full_2, dd6bf26 | met |
 | Uncertainty, derates, port delays | 40/75 ps setup, 8 ps hold, 5%, 1.0 ns in, 1.25 ns out | in the SDC of each mode; the sign-off sdc check passes on the tile | tile_full_4 | met |
 | SLVT share | at most 32% per level | tile 4.2%, top 1.5% (the flow's count on the final database) | tile_full_4; top_full_7 after ECO round 2 | met |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.684% (worst rail); top 1.30% worst rail (9.12 mV), with ideal supplies on the M9 pins | tile_full_4; top_full_7 after ECO round 2 (runs/2026-12-25_top_full_7.rst, section 16) | met |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.684% (worst rail); top 1.30% worst rail (9.12 mV), with ideal supplies on the M9 pins | tile_full_4; top_full_7 after ECO round 2 (runs/2026-12-25_top_full_7.rst, section 19) | met |
 | Scan chains | 8 per tile, 12 at the top, at most 600 flops | tile 8 of 501 to 502, top 12 of 310 to 444; shift passes on the final netlists | tile_full_5, top_full_5 (runs/2026-12-24_top_full_5.rst, section 10) | met |
 | Coverage | 90% of lines and branches | tile 99.4% and 99.2%, top 99.8% and 99.5% | ec4c3d8 | met |
 | Mutants | 85% of all, 70% in control logic | tile 28 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (survivors in runs/2026-12-22_mutants.rst) | ec4c3d8 | met |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top SIGNOFF FAIL on levels alone (28 checks pass; the tile's own run judged a tile GDS that differs in its date records) | tile_full_5, 8982734 (runs/2026-12-24_tile_full_5.rst); top_full_7 after ECO round 2, d979be2 (runs/2026-12-25_top_full_7.rst, section 16) | tile met, top open |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks) | tile_full_5, 8982734 (runs/2026-12-24_tile_full_5.rst), again on its current views (runs/2026-12-25_top_full_7.rst, section 17); top_full_7 after ECO round 2, d979be2 (runs/2026-12-25_top_full_7.rst, section 19) | met; neither level rebuilt from a clean checkout with the flow of d979be2 |
 
 ## Documents
 
