@@ -26,14 +26,14 @@
       "+test=workload",
       "+test=latency",
       "+test=config",
-      "+test=backpressure",
+      "+test=backpressure,result_stream",
       "+test=malformed",
       "+test=limits",
       "+test=ordering",
-      "+test=reset_core",
-      "+test=reset_core +seed=2 +fabric_phase_ns=0.93",
-      "+test=reset_fabric",
-      "+test=barrier_reset",
+      "+test=reset_core,reset_core_split",
+      "+test=reset_core,reset_core_split +seed=2 +fabric_phase_ns=0.93 +arrival=late",
+      "+test=reset_fabric,reset_fabric_split",
+      "+test=barrier_reset,reset_fabric_split +arrival=late",
       "+test=write_reset"
     ]
   },

@@ -89,8 +89,9 @@ set_output_delay {*}$fabric -min 0   $fabric_scan_outputs
 # ----------------------------------------------------------------------------
 
 # The resets are asserted asynchronously and meet only their synchronizers
-# here. Bound each route to one period of its own clock, and drop the hold
-# check that has no meaning without a launching clock.
+# here, and the fabric reset also the m_axis_tvalid gate. Bound each route to
+# one period of its own clock, and drop the hold check that has no meaning
+# without a launching clock.
 set_input_delay -clock clk_core   0 [get_ports rst_core_n]
 set_input_delay -clock clk_fabric 0 [get_ports rst_fabric_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_core_n]

@@ -22,7 +22,8 @@
       "+test=reset",
       "+test=stack",
       "+test=triangles",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=order"
     ]
   },
   "spec": "doc/interface.rst",

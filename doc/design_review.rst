@@ -132,10 +132,11 @@ in the last column. Bench runs are named as ``bench:RUN`` (top bench ``ledger_bv
        core side's valid flag in the middle of a memory-write beat, and a core reset alone could drop
        ``s_axis_tready`` near a fabric edge during a TLAST beat, so that the host and the framing tracker disagree.
      - high
-     - One domain's reset reaches the other only through synchronizers. The two FIFO sides exchange their state over
-       a two-bit Gray-coded link, each side clears its pointers only after it has seen the other stopped, and a core
-       reset drops ``s_axis_tready`` on a fabric edge through its own synchronizer.
-     - bench:reset_core, bench:reset_fabric, bench:write_reset
+     - One domain's reset reaches the other only through synchronizers, and each domain's logic is reset on its own
+       clock's edges. The two FIFO sides exchange their state over a two-bit Gray-coded link, each side clears its
+       pointers only after it has seen the other stopped, and a core reset stops the ingress port through a stop
+       request and its answer.
+     - bench:reset_core, bench:reset_fabric, bench:write_reset, bench:reset_core_split, bench:reset_fabric_split
    * - R17
      - The plan's SRAM rows turned the 256x256 macros by 90 degrees, which ASAP7 forbids because it has one gate
        direction. Upright, each macro is 33.25 x 84 um with every pin on one edge, so the plan's band heights, trunk

@@ -37,11 +37,16 @@ Clock           Period func    Period shift   Logic
 ``clk_fabric``  2.5 ns         10 ns          fabric sides of the ingress and egress FIFOs
 ==============  =============  =============  ============================================
 
+Function does not depend on the periods or their ratio. The figures of section
+13 hold at the listed periods.
+
 ``rst_core_n`` and ``rst_fabric_n`` are active low and may be asserted at any
-time without reference to a clock. Each is released through its own reset
-synchronizer. Inside the block all logic resets are synchronous, and the tile
-reset ``rst_n`` is driven from the synchronized core reset. Section 12 gives the
-effect of each reset.
+time without reference to a clock. A pulse of any length acts. Both resets must
+be asserted at power-up. Each reset is caught by its own reset synchronizer,
+whose clocked output resets the logic of its domain on that domain's clock
+edges only, so the logic enters reset two or three edges after the pin falls.
+All logic resets are synchronous, and the tile reset ``rst_n`` is driven from
+the synchronized core reset. Section 12 gives the effect of each reset.
 
 The block has two modes, set as follows.
 
@@ -286,9 +291,9 @@ memory is not cleared by either reset.
 A node word holds two child entries, the left child in bits [127:0] and the
 right child in bits [255:128]. Each 128-bit entry is laid out as follows.
 
-=============  ===============================================================
+=============  ==========================================================================
 Bits           Field
-=============  ===============================================================
+=============  ==========================================================================
 [15:0]         box minimum x (signed 16)
 [31:16]        box minimum y (signed 16)
 [47:32]        box minimum z (signed 16)
@@ -296,11 +301,11 @@ Bits           Field
 [79:64]        box maximum y (signed 16)
 [95:80]        box maximum z (signed 16)
 [106:96]       pointer to a node word, or to the first triangle word of a leaf
-[110:107]      triangle count minus one (leaf only, 1 to 16 triangles)
+[110:107]      triangle count minus one (leaf only, 1 to 16 triangles; ignored in a node)
 [111]          leaf flag
 [112]          valid flag (an invalid child does not hit)
 [127:113]      zero
-=============  ===============================================================
+=============  ==========================================================================
 
 7.3 Triangle Word
 -----------------
@@ -421,7 +426,9 @@ Each query is walked by one thread as follows.
 3. Descending or popping to a node fetches that node word. Descending or
    popping to a leaf tests its triangles in address order, from the pointer to
    the pointer plus count minus one, fetching each triangle word before it is
-   tested.
+   tested. A thread requests the next triangle of a leaf only after the
+   verdict on the one before, so each triangle costs a fetch on top of the
+   tester's at most 16 cycles.
 4. The first triangle that hits ends the query with a hit, and the result
    carries its word address. When the last triangle of a leaf misses, the walk
    pops the stack, and ends with a miss if the stack is empty.
@@ -452,7 +459,8 @@ Bits       Field
 -------------------
 
 A barrier record is four 64-bit beats, TLAST on beat 3, laid out as follows.
-The counters start from zero when the core reset ends.
+The counters start from zero when the core reset synchronizer releases, on the
+fourth core edge after ``rst_core_n`` rises (the fifth if it resolves late).
 
 ======  =========  ====================================================
 Beat    Bits       Field
@@ -460,7 +468,7 @@ Beat    Bits       Field
 0       [63:56]    0x02
 0       [15:0]     barrier tag
 0       [55:16]    zero
-1       [63:0]     core cycles since the core reset ended
+1       [63:0]     core edges from the release to the edge that writes beat 1, less two
 2       [63:0]     bank words read for queries since the core reset
 3       [63:32]    queries completed since the core reset
 3       [31:0]     packets dropped since the core reset
@@ -482,12 +490,13 @@ Case                                      Outcome
 ========================================  =========================================================================
 Results of different queries              Any order. The host matches them by host tag.
 Barrier and results                       The record follows all results of queries ahead of the barrier, and precedes all results of later queries.
-Configuration packet and queries          A memory write, register write or barrier acts only after all earlier queries have completed. Later packets are not taken until it has acted.
+Configuration packet and queries          A memory write, register write or barrier acts only after all earlier queries have completed. Later packets are not read until it has acted, and the ingress accepts their beats until its FIFO is full.
 Memory write to a word a query reads      An earlier query reads the old word, and a later query reads the new one.
 MARGIN write and queries                  Each query uses the MARGIN in force when it was taken, in stream order.
 Barrier counters                          They count the queries and dropped packets ahead of the barrier in the stream, and no others.
 Several tiles on one bank                 Arbitration order is free. It changes only timing, not results or counts.
-Several threads on one tile               Request order is free within the priority of section 3.3, and it does not change a result.
+Several threads on one tile               Request order is free within the priority of section 3.3, and it does not change a result. A thread has at most one fetch in flight, so the other threads of its tile can hold its request back for at most two cycles for each response or dispatch of theirs.
+Finished results of one tile              The tile offers them in turn, starting after the thread whose result was taken last (after a reset, at the lowest thread), so a finished result waits for at most two others of its tile. The collector serves the tiles in turn as well.
 ========================================  =========================================================================
 
 Each query returns one result. A packet that is dropped returns nothing,
@@ -496,41 +505,54 @@ and a dropped barrier writes no record.
 12. Reset Behaviour
 ===================
 
-A port does not accept a transfer while the logic behind it is in reset. A
-fabric reset holds ``s_axis_tready`` low from its assertion until both sides of
-the ingress FIFO have cleared their pointers and acknowledged each other. A core
-reset reaches the ingress port through a synchronizer in the fabric domain, so
-``s_axis_tready`` falls on the second fabric edge after ``rst_core_n`` falls (the
-third if the synchronizer resolves late), and beats can still be accepted at
-the edges before that. Those beats, and every beat accepted before the reset
-that the core had not yet read, are discarded unread: they produce no result or
-record and are not counted as dropped. ``s_axis_tready`` rises again about four
-fabric edges after ``rst_core_n`` rises. If the host then continues a packet that
-the reset cut, its beats carry no start bit, and the parser drops them up to
-TLAST and counts one dropped packet. The host is expected to share
-``rst_fabric_n``, so that a fabric reset also ends the packet that the host was
-sending and the record that it was receiving. The effect of each reset alone is listed
-below.
+A port does not accept a transfer while the logic behind it is in reset. Each
+reset acts on the logic of a domain from the second edge of that domain's clock
+after the pin falls, or the third if its synchronizer resolves late, and the
+edges below are counted the same way.
+
+A fabric reset holds ``m_axis_tvalid`` low from the moment ``rst_fabric_n``
+falls. ``s_axis_tready`` falls on the second fabric edge, and beats accepted at
+the edges before that are lost with the ingress FIFO. The port stays low until
+both sides of the FIFOs have cleared their pointers and acknowledged each other.
+The host is expected to share ``rst_fabric_n``, so that a fabric reset also ends
+the packet that the host was sending and the record that it was receiving. A
+host that shares it must hold it low over at least three fabric edges, so that
+the logic is in reset before the host can offer a beat again.
+
+A core reset reaches the ingress port through a stop request from the core.
+The core raises it on the third core edge after ``rst_core_n`` falls, and
+``s_axis_tready`` falls on the second fabric edge after that. Every beat
+accepted before then that the core had not read is discarded unread. Such beats
+produce no result or record and are not counted as dropped. The core drops the
+request on the fifth core edge after ``rst_core_n`` rises, or once those beats
+are discarded if that is later, and ``s_axis_tready`` rises on the second fabric
+edge after that. If the host then continues a packet that the reset cut, its
+beats carry no start bit, and the parser drops them up to TLAST and counts one
+dropped packet. A core reset is not reported at the ports, so the host learns
+of it from the system that asserts ``rst_core_n``. The effect of each reset
+alone is listed below.
 
 =================================  ========================================  ==========================================
 Item                               ``rst_core_n`` alone                      ``rst_fabric_n`` alone
 =================================  ========================================  ==========================================
 Bank memory (mesh)                 kept                                      kept
 Queued and running queries         lost, with their results                  kept, and their results wait
+Ingress FIFO                       entries not yet read are discarded, not   emptied; beats that the parser had not
+                                   counted                                   read are lost, not counted
 Egress FIFO                        emptied once the offered record is out    emptied, and its records are lost
 Record offered on ``m_axis``       finished                                  lost
 Counters                           restart from zero                         kept
 MARGIN                             returns to 0                              kept
-Parser                             drops beats until a start beat            drops the packet that the reset cut
+Parser                             drops beats until a start beat            drops and counts the packet of which it
+                                                                             had read part
 =================================  ========================================  ==========================================
 
-The egress side learns of a core reset through a synchronizer as well, so
-records already published into the egress FIFO can still be offered during the
-first four fabric edges after ``rst_core_n`` falls. Every record is whole, and
-the records published before the reset that are still in the FIFO after that
-window are lost. A record that the collector had partly written when a fabric
-reset cleared the FIFO is written again from its first beat, so the host never
-sees a fragment.
+The egress side learns of a core reset from the same stop request, so records
+published before the reset can still be offered up to the first fabric edge
+after ``s_axis_tready`` falls. Every record is whole, and the records published
+before the reset that are still in the FIFO after that edge are lost. A record
+that the collector had partly written when a fabric reset cleared the FIFO is
+written again from its first beat, so the host never sees a fragment.
 Since memory writes wait for an idle engine, no write is in progress at a core
 reset. A transfer in the first cycle after a reset ends behaves as specified,
 although ``s_axis_tready`` may still be low then. No beat accepted after
@@ -552,8 +574,9 @@ fetch round trip                          at most 8     top bench, ``fetch_round
 bank words per core cycle, sustained      at least 3.0  top bench, ``bank_words_per_cycle``
 ========================================  ============  =============================================
 
-The specification's minimum is three quarters of a bank word per cycle for each
-thread of a tile, up to three of the four words that the banks can return in a
+The sustained figure is measured over the steady state, while every thread is
+busy, without the fill and the drain of the stream. The specification's minimum
+is three quarters of a bank word per cycle for each thread of a tile, up to three of the four words that the banks can return in a
 cycle, which is 2.25 at ``THREADS`` = 3 and 3.0 at 4. The engine is held to 3.0
 at every ``THREADS`` value. The round trip is the latency difference of
 two single queries over their depth difference, less one, because each extra

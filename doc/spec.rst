@@ -42,8 +42,8 @@ The top contains the following units, in data-flow order.
      - AXI4-Stream slave. Tracks packet framing (TLAST) and writes a start-of-packet bit with every beat, so that a
        packet cut by a reset of either domain is dropped to its end.
    * - Ingress FIFO
-     - Clocked-put, clocked-get synchronizing FIFO, fabric to core, four entries of 131 bits (data, TLAST,
-       start-of-packet, reset mark), with Gray-coded pointers. Sized in section 5.3.
+     - Clocked-put, clocked-get synchronizing FIFO, fabric to core, four entries of 130 bits (data, TLAST,
+       start-of-packet), with Gray-coded pointers. Sized in section 5.3.
    * - Parser
      - Decodes query, memory-write, register-write and barrier packets. Drops and counts malformed and cut packets.
        A configuration packet waits until every earlier query has completed. Holds the MARGIN register.
@@ -211,24 +211,34 @@ and ``test_mode`` at 0. The mode ``shift`` holds both at 1 and runs every clock 
 ----------
 
 ``rst_core_n`` and ``rst_fabric_n`` are active low and asserted asynchronously. Each domain has its own reset
-synchronizer, bypassed in test mode. Logic resets are synchronous, because ASAP7 scan flip-flops have no asynchronous
+synchronizer, bypassed in test mode. Its two asynchronously cleared flip-flops catch a pulse of any length, and two
+plain flip-flops behind them give the reset of the domain's logic, which changes only at that domain's clock edges.
+The first of the two can go metastable on the fall, so the logic enters reset on the second edge after the pin falls
+or on the third. No asynchronously asserting reset reaches a data or enable term of synchronous logic. The one
+exception is a port output: ``m_axis_tvalid`` is gated by the fabric synchronizer's cleared flip-flops, so that it is
+low whenever ``rst_fabric_n`` is low. Logic resets are synchronous, because ASAP7 scan flip-flops have no asynchronous
 reset. Each tile receives a synchronous ``rst_n`` from its own register, fed by the core reset synchronizer and placed
 at the tile's pin, because one register cannot reach all twelve tiles across the die in a cycle.
 
 One domain's reset reaches the other domain's logic only through a synchronizer. The two sides of the FIFOs exchange
 their state through a two-bit Gray-coded link (down, ready, run, drop), each bit through a two-flop synchronizer.
-On a fabric reset the fabric side stops at once. The core side sees it, stops its reader and writer, drops any
-half-written egress record, and clears its pointers only after it has seen the fabric side stopped. The core then
-raises ready, the fabric answers with run, and the core follows. No stale entry can be read again, because each
-side clears its pointers only while the other side is stopped.
+On a fabric reset the fabric side stops on the second fabric edge, and ``s_axis_tready`` falls with it. The core side
+sees it, stops its reader and writer, drops any half-written egress record, and clears its pointers only after it
+has seen the fabric side stopped. The core then raises ready, the fabric answers with run, and the core follows. No
+stale entry can be read again, because each side clears its pointers only while the other side is stopped. Beats
+accepted before the fabric side stopped are lost with the ingress FIFO, so a host that shares ``rst_fabric_n`` must
+hold it low over at least three fabric edges.
 
-A core reset does not take the link down. A second synchronizer of ``rst_core_n``, clocked by ``clk_fabric``, marks
-every ingress beat taken after the pin falls, and its synchronized copy drops ``s_axis_tready`` on a fabric edge two
-to three fabric cycles later. After the reset the core discards every entry that it had not read, the marked ones
-included, so nothing from before the reset reaches the parser. A beat kept instead would run a query at the reset
-value of MARGIN. On the egress side the fabric finishes the record already offered on ``m_axis`` and then discards
-the records published before the reset. What each reset does to
-packets, queries, threads and records is stated in the interface datasheet.
+A core reset does not take the link down. From the edge after its logic enters reset, the core raises a stop request
+to the fabric side of the ingress FIFO, through a two-flop synchronizer, and stops reading. The fabric side drops
+``s_axis_tready`` on the edge that sees the request, writes nothing more, and answers one edge later. Once the core
+has seen the answer for two edges, every write before the stop is visible to it, so it moves its read pointer up to
+the write pointer then seen, one entry per cycle so that the pointer never jumps. It drops the request when that is
+done and its reset has ended, and raises a new one only after the answer to the last has fallen. Nothing from before
+the reset therefore reaches the parser, whatever the ratio of the clocks. A beat kept instead would run a query at
+the reset value of MARGIN. On the egress side the fabric takes the rise of the same request as the core reset,
+finishes the record already offered on ``m_axis`` and then discards the records published before the reset. What
+each reset does to packets, queries, threads and records is stated in the interface datasheet.
 
 5.3 Ingress FIFO Depth
 ----------------------

@@ -127,21 +127,21 @@ from   = ["u_egress_fifo.publish_bin_q[2]_reg", "u_egress_fifo.publish_gray_q[*]
           "u_egress_fifo.read_bin_q[2]_reg", "u_egress_fifo.read_gray_q[*]_reg",
           "u_ingress_fifo.read_bin_q[2]_reg", "u_ingress_fifo.read_gray_q[*]_reg",
           "u_ingress_fifo.write_bin_q[2]_reg", "u_ingress_fifo.write_gray_q[*]_reg",
+          "u_ingress_fifo.stop_request_q_reg", "u_ingress_fifo.stop_ack_q_reg",
           "u_link.core_state_q[*]_reg", "u_link.fabric_state_q[*]_reg"]
-reason = "Gray-coded FIFO pointers and the two-bit Gray link state, each into a two-stage synchronizer"
+reason = "Gray-coded FIFO pointers, the ingress stop handshake and the two-bit Gray link state, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
-to     = ["u_core_reset_sync.meta_q_reg", "u_core_reset_sync.sync_q_reg",
-          "u_link.u_core_reset_mark.meta_q_reg", "u_link.u_core_reset_mark.sync_q_reg"]
-reason = "asynchronous core reset, released through a synchronizer in each domain"
+to     = ["u_core_reset_sync.meta_q_reg", "u_core_reset_sync.sync_q_reg"]
+reason = "asynchronous core reset, caught and released through its own synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_fabric_n"]
 to     = ["u_fabric_reset_sync.meta_q_reg", "u_fabric_reset_sync.sync_q_reg"]
-reason = "asynchronous fabric reset, released through its own synchronizer"
+reason = "asynchronous fabric reset, caught and released through its own synchronizer"
 
 [[crossing]]
 scheme = "qualified"

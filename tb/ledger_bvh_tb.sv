@@ -36,6 +36,8 @@ module ledger_bvh_tb;
   real   fabric_phase_ns  = 0.37;
   real   watchdog_ns      = 150000.0;
   bit    clocks_running   = 1'b0;
+  string arrival          = "early";
+  bit    arrival_late     = 1'b0;
 
   // --------------------------------------------------------------------------
   // Clocks and resets
@@ -45,6 +47,17 @@ module ledger_bvh_tb;
   logic rst_core_n   = 1'b0;
   logic rst_fabric_n = 1'b0;
   logic test_mode    = 1'b0;
+
+  // A reset synchronizer that resolves late is modelled at the design's pin,
+  // which keeps its old level for one period of its clock, because the bench
+  // may not reach inside the design. The logic's reset then moves by one edge
+  // as it would, and only the m_axis_tvalid gate moves with it.
+  bit  core_fall_late   = 1'b0;
+  bit  core_rise_late   = 1'b0;
+  bit  fabric_fall_late = 1'b0;
+  bit  fabric_rise_late = 1'b0;
+  wire core_pin_n       = (rst_core_n || core_fall_late) && !core_rise_late;
+  wire fabric_pin_n     = (rst_fabric_n || fabric_fall_late) && !fabric_rise_late;
 
   initial begin
     wait (clocks_running);
@@ -76,17 +89,6 @@ module ledger_bvh_tb;
     end
   end
 
-  // Fabric edges seen while the core reset is held
-  int core_reset_fabric_edges = 0;
-
-  always @(posedge clk_fabric) begin
-    if (rst_core_n) begin
-      core_reset_fabric_edges <= 0;
-    end else begin
-      core_reset_fabric_edges <= core_reset_fabric_edges + 1;
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Design under test
   // --------------------------------------------------------------------------
@@ -104,8 +106,8 @@ module ledger_bvh_tb;
   ledger_bvh dut (
     .clk_core      (clk_core),
     .clk_fabric    (clk_fabric),
-    .rst_core_n    (rst_core_n),
-    .rst_fabric_n  (rst_fabric_n),
+    .rst_core_n    (core_pin_n),
+    .rst_fabric_n  (fabric_pin_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),
@@ -122,10 +124,69 @@ module ledger_bvh_tb;
     .scan_tile_out (scan_tile_out)
   );
 
-  // A core reset reaches the fabric side through a synchronizer, so
-  // s_axis_tready is allowed to stay high for three fabric edges after
-  // rst_core_n falls. Whatever is taken then is still checked end to end.
-  wire ingress_ready_forbidden = !rst_fabric_n || (!rst_core_n && core_reset_fabric_edges >= 3);
+  // --------------------------------------------------------------------------
+  // Reset windows at the ports
+  // --------------------------------------------------------------------------
+  // A check at a fabric edge reads fabric_edges before it counts that edge,
+  // so the j-th edge after an event reads the count at the event plus j - 1.
+  // Every window takes the later bound where a synchronizer may resolve late.
+  localparam longint EDGE_NEVER = 64'h7fff_ffff_ffff_ffff;
+
+  longint fabric_edges        = 0;
+  longint fabric_fall_edge    = 0;
+  longint fabric_rise_edge    = 0;
+  longint core_stop_from_edge = EDGE_NEVER;
+  longint core_stop_to_edge   = EDGE_NEVER;
+  longint core_offer_to_edge  = -1;
+  real    core_cut_ns         = 0.0;
+  bit     core_reset_offers [int];
+
+  always @(posedge clk_fabric) begin
+    fabric_edges <= fabric_edges + 1;
+  end
+
+  // Fabric reset: s_axis_tready falls on the second or third edge after the
+  // fall, and cannot rise before the synchronizer releases, on the fourth
+  // edge after the rise at the earliest.
+  always @(negedge rst_fabric_n) begin
+    fabric_fall_edge = fabric_edges;
+  end
+
+  always @(posedge rst_fabric_n) begin
+    fabric_rise_edge = fabric_edges;
+  end
+
+  wire fabric_ready_forbidden = fabric_edges >= fabric_fall_edge + 3 &&
+                                (!rst_fabric_n || fabric_edges <= fabric_rise_edge + 3);
+
+  // Core reset: the stop request rises on the third or fourth core edge after
+  // the fall, and s_axis_tready falls on the second or third fabric edge
+  // after that. A record may still begin its offer on the next fabric edge,
+  // which the host sees one edge later. Beats taken up to the last possible
+  // fall are discarded.
+  always @(negedge rst_core_n) begin
+    core_stop_from_edge = EDGE_NEVER;
+    core_stop_to_edge = EDGE_NEVER;
+    core_offer_to_edge = EDGE_NEVER;
+    core_cut_ns = 1.0e30;
+    core_reset_offers.delete();
+    repeat (4) @(posedge clk_core);
+    core_stop_from_edge = fabric_edges + 3;
+    core_offer_to_edge = fabric_edges + 4;
+    repeat (3) @(posedge clk_fabric);
+    #(0.001);
+    core_cut_ns = $realtime;
+  end
+
+  // The request falls on the fifth core edge after the rise at the earliest,
+  // and s_axis_tready rises on the second fabric edge after that.
+  always @(posedge rst_core_n) begin
+    repeat (5) @(posedge clk_core);
+    core_stop_to_edge = fabric_edges + 1;
+  end
+
+  wire core_ready_forbidden    = fabric_edges >= core_stop_from_edge && fabric_edges <= core_stop_to_edge;
+  wire ingress_ready_forbidden = fabric_ready_forbidden || core_ready_forbidden;
 
   ledger_stream_checker #(.WIDTH(128), .NAME("s_axis")) ingress_checker (
     .clk             (clk_fabric),
@@ -137,9 +198,10 @@ module ledger_bvh_tb;
     .tlast           (s_axis_tlast)
   );
 
+  // The m_axis_tvalid gate follows the design's own pin
   ledger_stream_checker #(.WIDTH(64), .NAME("m_axis")) egress_checker (
     .clk             (clk_fabric),
-    .sender_reset    (!rst_fabric_n),
+    .sender_reset    (!fabric_pin_n),
     .ready_forbidden (1'b0),
     .tvalid          (m_axis_tvalid),
     .tready          (m_axis_tready),
@@ -155,6 +217,12 @@ module ledger_bvh_tb;
     $display("BENCH FAIL %s at %0.3f ns: %s", test_name, $realtime, message);
     failed = 1'b1;
     $finish;
+  endfunction
+
+  // A failure that lets the run go on, so that later checks report as well
+  function automatic void note_failure(input string message);
+    $display("BENCH FAIL %s at %0.3f ns: %s", test_name, $realtime, message);
+    failed = 1'b1;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -288,6 +356,8 @@ module ledger_bvh_tb;
   // Query packets taken whole by the port, with their time
   bit           tag_accepted  [int];
   real          tag_accept_ns [int];
+  real          tag_first_ns  [int];
+  real          ingress_first_ns    = 0.0;
   logic [127:0] ingress_first_beat  = '0;
   int           ingress_packet_beats = 0;
   int           queries_accepted    = 0;
@@ -300,6 +370,7 @@ module ledger_bvh_tb;
     int tag;
     if (ingress_packet_beats == 0) begin
       ingress_first_beat = beat[127:0];
+      ingress_first_ns = $realtime;
     end
     ingress_packet_beats++;
     if (beat[128]) begin
@@ -311,6 +382,7 @@ module ledger_bvh_tb;
         tag = int'(ingress_first_beat[99:84]);
         tag_accepted[tag] = 1'b1;
         tag_accept_ns[tag] = $realtime;
+        tag_first_ns[tag] = ingress_first_ns;
         queries_accepted++;
       end
       ingress_packet_beats = 0;
@@ -415,6 +487,7 @@ module ledger_bvh_tb;
   logic        host_ready    = 1'b1;
   int          ready_percent = 100;
   bit          ready_block   = 1'b0;
+  int          ready_every   = 0;
   bit          hold_active   = 1'b0;
   int          hold_beat     = 0;
   logic [15:0] hold_tag      = '0;
@@ -462,18 +535,9 @@ module ledger_bvh_tb;
   logic [63:0] tag_alternative [int];
   int          alternative_results = 0;
 
-  // Results of queries taken before the last core reset that may still
-  // reach the host: the one on m_axis when the reset came, and those that
-  // the output stage loads before the reset reaches it through its
-  // synchronizer (by the third fabric edge, as for s_axis_tready).
-  localparam int CORE_RESET_EGRESS_EDGES = 4;
-  bit          core_reset_offers [int];
-  longint      fabric_edges      = 0;
-  longint      core_reset_edge   = -CORE_RESET_EGRESS_EDGES;
-
-  always @(posedge clk_fabric) begin
-    fabric_edges <= fabric_edges + 1;
-  end
+  // Queries that a reset must discard, and queries that must never hit
+  bit          tag_discarded [int];
+  bit          tag_miss_only [int];
 
   // Barrier that a fabric reset may destroy: whole, once, or never
   bit          optional_barrier_active = 1'b0;
@@ -552,10 +616,22 @@ module ledger_bvh_tb;
     tag = int'(record[15:0]);
     log_record(1'b0, record, 64'(record[31:16]), 64'h0);
 
+    if (tag_discarded.exists(tag)) begin
+      note_failure($sformatf("result %h of query %h, which the core reset should have discarded", record, record[15:0]));
+      tag_seen[tag] = 1'b1;
+      return;
+    end
+    if (tag_miss_only.exists(tag) && record[55]) begin
+      note_failure($sformatf("result %h of query %h is a hit on triangle %0d; it may only miss", record, record[15:0],
+                             record[54:44]));
+      tag_seen[tag] = 1'b1;
+      return;
+    end
+
     // Results lost with a core reset
     if (core_reset_offers.exists(tag)) begin
       core_reset_offers.delete(tag);
-    end else if (core_reset_count > 0 && tag_accept_ns.exists(tag) && tag_accept_ns[tag] < core_reset_ns) begin
+    end else if (core_reset_count > 0 && tag_accept_ns.exists(tag) && tag_accept_ns[tag] < core_cut_ns) begin
       fail($sformatf("result %h of a query taken at %0.3f ns arrived %0.3f ns after the core reset and was not offered by then",
                      record, tag_accept_ns[tag], $realtime - core_reset_ns));
     end
@@ -682,7 +758,8 @@ module ledger_bvh_tb;
       rx_beats <= 0;
       host_ready <= 1'b1;
     end else begin
-      if (fabric_edges - core_reset_edge < CORE_RESET_EGRESS_EDGES && m_axis_tvalid && rx_beats == 0 &&
+      // Results offered before the core reset's window closes may finish
+      if (fabric_edges <= core_offer_to_edge && m_axis_tvalid && rx_beats == 0 &&
           m_axis_tdata[63:56] == RECORD_RESULT) begin
         core_reset_offers[int'(m_axis_tdata[15:0])] = 1'b1;
       end
@@ -716,7 +793,11 @@ module ledger_bvh_tb;
           end
         end
       end
-      host_ready <= !ready_block && ($urandom_range(99) < ready_percent);
+      if (ready_every > 0) begin
+        host_ready <= (fabric_edges % ready_every) == ready_every - 1;
+      end else begin
+        host_ready <= !ready_block && ($urandom_range(99) < ready_percent);
+      end
     end
   end
 
@@ -799,11 +880,6 @@ module ledger_bvh_tb;
     end else begin
       tx_write = tx_read;
     end
-    core_reset_offers.delete();
-    core_reset_edge = fabric_edges;
-    if (m_axis_tvalid && rx_beats == 0 && m_axis_tdata[63:56] == RECORD_RESULT) begin
-      core_reset_offers[int'(m_axis_tdata[15:0])] = 1'b1;
-    end
     core_reset_ns = $realtime;
     rst_core_n = 1'b0;
     core_reset_count++;
@@ -812,9 +888,9 @@ module ledger_bvh_tb;
     rst_core_n = 1'b1;
     core_release_ns = $realtime;
 
-    // Hold the barrier back until the reset has reached the ingress port,
-    // because a beat taken in the fabric edges before that is discarded.
-    while (fabric_edges - core_reset_edge < CORE_RESET_EGRESS_EDGES) begin
+    // Hold the barrier back until s_axis_tready has fallen, because a beat
+    // taken before that is discarded.
+    while (fabric_edges < core_stop_from_edge) begin
       wait_fabric(1);
     end
     push_barrier(next_barrier);
@@ -834,7 +910,9 @@ module ledger_bvh_tb;
   endtask
 
   // The host resets with the fabric. The barrier given is set up during the
-  // pulse, so that it is offered in the first cycle after the reset ends.
+  // pulse, so that it is offered in the first cycle after the reset ends. A
+  // host that shares the reset must hold it over three fabric edges, or its
+  // next beat can be taken before the logic is in reset and then lost.
   task automatic pulse_fabric_reset(input real width_ns, input logic [15:0] next_barrier);
     step_off_edges();
     rst_fabric_n = 1'b0;
@@ -844,6 +922,9 @@ module ledger_bvh_tb;
     push_barrier(next_barrier);
     #(width_ns);
     step_off_edges();
+    if (fabric_edges < fabric_fall_edge + 3) begin
+      fail($sformatf("a shared fabric reset of %0.1f ns spans fewer than three fabric edges", width_ns));
+    end
     rst_fabric_n = 1'b1;
   endtask
 
@@ -1247,7 +1328,8 @@ module ledger_bvh_tb;
   endtask
 
   // Core reset alone while every thread is busy. Of the queries taken before
-  // the reset, only results already offered on m_axis may still leave. The
+  // the reset, only results offered by the edge after s_axis_tready falls
+  // may still leave. The
   // first barrier after the reset must count exactly the queries taken after
   // it, and at most the cut packet as dropped. Round 0 holds a barrier record
   // mid-offer across the reset.
@@ -1336,11 +1418,6 @@ module ledger_bvh_tb;
       if (barrier_dropped > 1) begin
         fail($sformatf("after the core reset the barrier counts %0d dropped packets", barrier_dropped));
       end
-      // The offered record may finish, and the output stage may pass a few
-      // more before the reset reaches it through its synchronizer.
-      if (leftovers > 4) begin
-        fail($sformatf("%0d results of earlier queries left after the core reset; the egress FIFO was not emptied", leftovers));
-      end
       adopt_barrier_counters();
       margin_after_core_reset(4);
       exact_round(24, "traffic after the core reset");
@@ -1422,7 +1499,7 @@ module ledger_bvh_tb;
     logic [15:0] tag;
     int          first_tag;
 
-    widths = '{0.5, 1.7, 2.6, 6.1, 13.9, 30.0};
+    widths = '{7.6, 8.3, 9.4, 11.2, 13.9, 30.0};
     gap_percent = 10;
     ready_percent = 70;
     load_pool_mesh("sustained");
@@ -1448,7 +1525,7 @@ module ledger_bvh_tb;
       wait_fabric(delay);
       random_phase();
       tag = fresh_tag();
-      pulse_fabric_reset(2.1, tag);
+      pulse_fabric_reset(7.7, tag);
       expect_barrier(tag, 1'b1);
       wait_expected(40000.0, $sformatf("barrier after two fabric resets %0d cycles apart", delay));
     end
@@ -1467,7 +1544,7 @@ module ledger_bvh_tb;
     logic [63:0] expected;
     longint      round_words;
 
-    widths = '{0.7, 2.2, 4.4, 9.0, 25.0};
+    widths = '{7.7, 8.2, 9.4, 12.0, 25.0};
     ready_percent = 90;
     load_pool_mesh("sustained");
 
@@ -1544,12 +1621,25 @@ module ledger_bvh_tb;
     int           applied;
     real          widths [0:2];
 
-    widths = '{0.6, 3.1, 21.0};
+    widths = '{7.6, 9.1, 21.0};
     ready_percent = 85;
     load_pool_mesh("ordering");
     root = ingress_beats[packet_first[pool_packet[0]]][110:100];
     original = mesh_words[root];
     queries = pool_count;
+
+    // Short fabric reset with nothing offered
+    // A pulse of any length acts, and a host with nothing to send need not
+    // share it. The next beat waits for the third fabric edge after the fall,
+    // when the logic is in reset even if the synchronizer resolves late.
+    wait_tx_idle(40000.0, "mesh load");
+    random_phase();
+    $display("fabric reset of 0.6 ns at %0.3f ns with nothing offered", $realtime);
+    pulse_fabric_reset_only(0.6);
+    while (fabric_edges < fabric_fall_edge + 3) begin
+      wait_fabric(1);
+    end
+    exact_round(queries, "queries after the short fabric reset");
 
     for (int cut = 0; cut < 3; cut++) begin
       wait_tx_idle(40000.0, "restore write");
@@ -1648,13 +1738,327 @@ module ledger_bvh_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Result stream and split resets
+  // --------------------------------------------------------------------------
+  localparam logic [107:0] ROTATION_IDENTITY = {12'd1024, 36'h0, 12'd1024, 36'h0, 12'd1024};
+  localparam logic [107:0] ROTATION_ZERO     = '0;
+
+  // Left child a leaf over the whole space, holding the triangle at word 1
+  localparam logic [255:0] SPLIT_ROOT     = {128'h0, 15'h0, 1'b1, 1'b1, 4'd0, 11'd1, {3{16'h7fff}}, {3{16'h8000}}};
+  localparam logic [255:0] SPLIT_TRIANGLE = {112'h0, {9{16'd1000}}};
+
+  // A result may wait at most three times the mean. Served in turn, the
+  // worst waits about 1.2 times the mean, for the backlog ahead of it, while
+  // a result held back until the stream drains waits about six times.
+  localparam int          STREAM_QUERIES = 600;
+  localparam logic [15:0] STREAM_TAG     = 16'h4000;
+  localparam real         STREAM_BOUND   = 3.0;
+
+  task automatic push_query(input logic [15:0] tag, input logic [10:0] root, input logic [107:0] rotation);
+    push_beat({PACKET_QUERY, 9'h0, root, tag, 12'd70, 12'd60, 12'd50, 16'sd300, -16'sd200, 16'sd100}, 1'b0);
+    push_beat({20'h0, rotation}, 1'b1);
+  endtask
+
+  // The small query of the split tests, centered on the origin
+  task automatic push_split_query(input logic [15:0] tag, input logic [107:0] rotation);
+    push_beat({PACKET_QUERY, 9'h0, 11'd0, tag, {3{12'd10}}, 48'h0}, 1'b0);
+    push_beat({20'h0, rotation}, 1'b1);
+  endtask
+
+  function automatic logic [63:0] split_result(input logic [15:0] tag, input bit hit);
+    return {RECORD_RESULT, hit, hit ? 11'd1 : 11'd0, 12'h0, 16'd2, tag};
+  endfunction
+
+  // A test that follows another in the same run starts from a quiet engine
+  // with the tag maps cleared, because the earlier test may have used its tags.
+  task automatic settle_for_test();
+    wait_tx_idle(40000.0, "traffic of the test before");
+    hold_active = 1'b0;
+    ready_block = 1'b0;
+    ready_every = 0;
+    ready_percent = 100;
+    gap_percent = 0;
+    optional_barrier_active = 1'b0;
+    wait_expected(40000.0, "records of the test before");
+    expect_quiet(200);
+    leftovers_allowed = 1'b0;
+    tag_expected.delete();
+    tag_origin.delete();
+    tag_seen.delete();
+    tag_accepted.delete();
+    tag_accept_ns.delete();
+    tag_first_ns.delete();
+    tag_alternative.delete();
+    tag_discarded.delete();
+    tag_miss_only.delete();
+    core_reset_offers.delete();
+  endtask
+
+  task automatic load_words(input logic [10:0] address [], input logic [255:0] words []);
+    logic [15:0] tag;
+    foreach (address[index]) begin
+      push_memory_write(address[index], words[index]);
+    end
+    push_margin(8'h00);
+    tag = fresh_tag();
+    push_barrier(tag);
+    expect_barrier(tag, 1'b0);
+    wait_expected(40000.0, "mesh words");
+    adopt_barrier_counters();
+  endtask
+
+  // Queries on an empty root back to back, with m_axis taking one record in
+  // four fabric cycles. The latency of each query runs from its first beat
+  // to its record, and no record may wait much longer than the mean.
+  task automatic test_result_stream();
+    logic [15:0] tag;
+    logic [63:0] expected;
+    int          first_record;
+    int          results;
+    int          over;
+    int          worst_tag;
+    real         latency;
+    real         total;
+    real         worst;
+    real         mean;
+    real         bound;
+
+    settle_for_test();
+    load_words('{11'd5}, '{256'h0});
+
+    first_record = record_count;
+    ready_every = 4;
+    for (int index = 0; index < STREAM_QUERIES; index++) begin
+      tag = STREAM_TAG + 16'(index);
+      push_query(tag, 11'd5, ROTATION_IDENTITY);
+      expected = {RECORD_RESULT, 1'b0, 11'h0, 12'h0, 16'd1, tag};
+      tag_expected[int'(tag)] = expected;
+      expect_result(expected);
+    end
+    tag = fresh_tag();
+    push_barrier(tag);
+    expect_barrier(tag, 1'b1);
+    wait_expected(60000.0, "result stream");
+    ready_every = 0;
+
+    results = 0;
+    total = 0.0;
+    worst = 0.0;
+    worst_tag = 0;
+    for (int index = first_record; index < record_count; index++) begin
+      if (!record_barrier[index]) begin
+        latency = (record_ns[index] - tag_first_ns[int'(record_first[index][15:0])]) / core_period_ns;
+        results++;
+        total += latency;
+        if (latency > worst) begin
+          worst = latency;
+          worst_tag = int'(record_first[index][15:0]);
+        end
+      end
+    end
+    if (results != STREAM_QUERIES) begin
+      fail($sformatf("%0d result records for %0d queries", results, STREAM_QUERIES));
+    end
+    mean = total / real'(results);
+    bound = STREAM_BOUND * mean;
+    over = 0;
+    for (int index = first_record; index < record_count; index++) begin
+      if (!record_barrier[index] &&
+          (record_ns[index] - tag_first_ns[int'(record_first[index][15:0])]) / core_period_ns > bound) begin
+        over++;
+      end
+    end
+    $display("result stream: %0d results, latency mean %0.1f, worst %0.1f core cycles (query %h taken at %0.3f ns)",
+             results, mean, worst, worst_tag, tag_first_ns[worst_tag]);
+    if (over > 0) begin
+      fail($sformatf("%0d results waited longer than %0.1f core cycles (%0.1f times the mean), the worst %0.1f", over,
+                     bound, STREAM_BOUND, worst));
+    end
+    expect_quiet(200);
+  endtask
+
+  // Reset pins, a period late at the design when late arrival is modelled
+  task automatic set_core_reset(input logic level);
+    if (level) begin
+      core_rise_late = arrival_late;
+    end else begin
+      core_fall_late = arrival_late;
+    end
+    rst_core_n = level;
+    if (arrival_late) begin
+      #(core_period_ns);
+      core_fall_late = 1'b0;
+      core_rise_late = 1'b0;
+    end
+  endtask
+
+  task automatic set_fabric_reset(input logic level);
+    if (level) begin
+      fabric_rise_late = arrival_late;
+    end else begin
+      fabric_fall_late = arrival_late;
+    end
+    rst_fabric_n = level;
+    if (arrival_late) begin
+      #(fabric_period_ns);
+      fabric_fall_late = 1'b0;
+      fabric_rise_late = 1'b0;
+    end
+  endtask
+
+  // Core reset while a query waits unread in the ingress FIFO behind a
+  // barrier that cannot leave. Nothing of it may survive the reset.
+  task automatic test_reset_core_split();
+    logic [15:0] tag;
+
+    settle_for_test();
+    load_words('{11'd0, 11'd1}, '{SPLIT_ROOT, SPLIT_TRIANGLE});
+
+    // Traffic behind a stopped egress
+    ready_block = 1'b1;
+    wait_fabric(4);
+    leftovers_allowed = 1'b1;
+    for (int index = 1; index <= 6; index++) begin
+      tag = 16'h0600 + 16'(index);
+      tag_expected[int'(tag)] = split_result(tag, 1'b0);
+      push_split_query(tag, ROTATION_IDENTITY);
+    end
+    push_barrier(16'hb1b1);
+    push_split_query(16'h0666, ROTATION_ZERO);
+    tag_discarded[16'h0666] = 1'b1;
+    wait_fabric(60);
+    if (!tx_idle() || !tag_accepted.exists(16'h0666)) begin
+      fail($sformatf("query 0666 was not taken before the core reset (%0d beats waiting)", tx_write - tx_read));
+    end
+
+    // Reset 50 ps after a core edge
+    forever begin
+      @(posedge clk_core);
+      #(0.05);
+      if (!near_clock_edge($realtime)) begin
+        break;
+      end
+    end
+    core_reset_ns = $realtime;
+    core_release_ns = core_reset_ns + 20.0 * core_period_ns;
+    core_reset_count++;
+    set_core_reset(1'b0);
+    #(core_release_ns - $realtime);
+    set_core_reset(1'b1);
+    $display("core reset %0.3f to %0.3f ns, %s arrival", core_reset_ns, core_release_ns, arrival);
+
+    total_words = 0;
+    total_completed = 0;
+    total_dropped = 0;
+    while ($realtime < core_release_ns + 40.0 * fabric_period_ns) begin
+      wait_fabric(1);
+    end
+    ready_block = 1'b0;
+    push_barrier(16'hb2b2);
+    expect_barrier(16'hb2b2, 1'b1);
+    wait_expected(40000.0, "barrier b2b2 after the core reset");
+    $display("barrier b2b2: %0d words, %0d queries, %0d dropped", barrier_words, barrier_completed, barrier_dropped);
+    expect_quiet(200);
+  endtask
+
+  // Fabric reset on the edge after the last beat of a query. The queries
+  // stay queued, and the reset may not turn a miss into a hit.
+  task automatic test_reset_fabric_split();
+    logic [15:0] tag;
+    real         fall_ns;
+    longint      seen_count;
+    longint      seen_words;
+    longint      base_completed;
+    longint      base_words;
+    longint      base_dropped;
+    longint      completed;
+    longint      words;
+    longint      dropped;
+
+    settle_for_test();
+    load_words('{11'd0, 11'd1}, '{SPLIT_ROOT, SPLIT_TRIANGLE});
+    base_completed = total_completed;
+    base_words = total_words;
+    base_dropped = total_dropped;
+
+    leftovers_allowed = 1'b1;
+    for (int index = 1; index <= 4; index++) begin
+      tag = 16'h0200 + 16'(index);
+      tag_expected[int'(tag)] = split_result(tag, index <= 2);
+      push_split_query(tag, index <= 2 ? ROTATION_ZERO : ROTATION_IDENTITY);
+    end
+    tag_miss_only[16'h0204] = 1'b1;
+
+    // Reset 50 ps after the edge that takes the last beat of 0204
+    for (int cycle = 0; cycle < 1000 && !tag_accepted.exists(16'h0204); cycle++) begin
+      @(posedge clk_fabric);
+      #(0.05);
+    end
+    if (!tag_accepted.exists(16'h0204)) begin
+      fail("query 0204 was never taken");
+    end
+    fall_ns = $realtime;
+    fabric_reset_count++;
+    set_fabric_reset(1'b0);
+    #(0.01);
+
+    // Query and barrier offered as the reset ends
+    tx_write = tx_read;
+    push_split_query(16'h0205, ROTATION_IDENTITY);
+    expect_result(split_result(16'h0205, 1'b0));
+    tag = fresh_tag();
+    push_barrier(tag);
+    expect_barrier(tag, 1'b0);
+    #(fall_ns + 10.0 * fabric_period_ns - $realtime);
+    set_fabric_reset(1'b1);
+    $display("fabric reset %0.3f to %0.3f ns, %s arrival", fall_ns, fall_ns + 10.0 * fabric_period_ns, arrival);
+
+    wait_expected(40000.0, "barrier after the fabric reset");
+    seen_count = 0;
+    seen_words = 0;
+    for (int index = 1; index <= 5; index++) begin
+      if (tag_seen.exists(16'h0200 + index)) begin
+        seen_count++;
+        seen_words += 2;
+      end
+    end
+    completed = barrier_completed - base_completed;
+    words = barrier_words - base_words;
+    dropped = barrier_dropped - base_dropped;
+    $display("after the fabric reset: 0201 %s, 0202 %s, 0203 %s, 0204 %s; barrier adds %0d queries, %0d words, %0d dropped",
+             tag_seen.exists(16'h0201) ? "seen" : "lost", tag_seen.exists(16'h0202) ? "seen" : "lost",
+             tag_seen.exists(16'h0203) ? "seen" : "lost", tag_seen.exists(16'h0204) ? "seen" : "lost", completed, words,
+             dropped);
+    if (completed != seen_count || words != seen_words || dropped != 0) begin
+      fail($sformatf("barrier adds %0d queries, %0d words, %0d dropped; the host saw %0d results of %0d words and cut no packet",
+                     completed, words, dropped, seen_count, seen_words));
+    end
+    adopt_barrier_counters();
+    expect_quiet(200);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
   initial begin
+    string tests [$];
+    int    start;
+
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($urandom(seed));
+    void'($value$plusargs("arrival=%s", arrival));
+    arrival_late = arrival == "late";
+
+    // A run may chain several tests, separated by commas
+    start = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        tests.push_back(test_name.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
 
     for (int index = 0; index < TX_SIZE; index++) begin
       tx_beats[index] = '0;
@@ -1664,35 +2068,44 @@ module ledger_bvh_tb;
     end
 
     // Each reset run sees the clocks at another phase
-    case (test_name)
+    case (tests[0])
       "reset_fabric":  fabric_phase_ns = 1.02;
       "barrier_reset": fabric_phase_ns = 0.21;
       "write_reset":   fabric_phase_ns = 0.83;
       default:         fabric_phase_ns = 0.37;
     endcase
     void'($value$plusargs("fabric_phase_ns=%f", fabric_phase_ns));
-    $display("test %s, seed %0d, core %0.3f ns, fabric %0.3f ns at phase %0.3f ns", test_name, seed, core_period_ns,
-             fabric_period_ns, fabric_phase_ns);
+    $display("test %s, seed %0d, core %0.3f ns, fabric %0.3f ns at phase %0.3f ns, %s arrival", test_name, seed,
+             core_period_ns, fabric_period_ns, fabric_phase_ns, arrival);
+    if (arrival != "early" && arrival != "late") begin
+      fail($sformatf("unknown arrival %s", arrival));
+    end
 
     start_engine();
-    case (test_name)
-      "workload":      test_workload();
-      "latency":       test_latency();
-      "config":        test_case("config", 20, 70);
-      "malformed":     test_case("malformed", 10, 90);
-      "limits": begin
-        test_case("limits", 0, 100);
-        test_case("triangles", 10, 90);
-        test_case("stack", 10, 90);
-      end
-      "ordering":      test_case("ordering", 0, 100);
-      "backpressure":  test_backpressure();
-      "reset_core":    test_reset_core();
-      "reset_fabric":  test_reset_fabric();
-      "barrier_reset": test_barrier_reset();
-      "write_reset":   test_write_reset();
-      default:         fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[index]) begin
+      test_name = tests[index];
+      case (test_name)
+        "workload":           test_workload();
+        "latency":            test_latency();
+        "config":             test_case("config", 20, 70);
+        "malformed":          test_case("malformed", 10, 90);
+        "limits": begin
+          test_case("limits", 0, 100);
+          test_case("triangles", 10, 90);
+          test_case("stack", 10, 90);
+        end
+        "ordering":           test_case("ordering", 0, 100);
+        "backpressure":       test_backpressure();
+        "reset_core":         test_reset_core();
+        "reset_fabric":       test_reset_fabric();
+        "barrier_reset":      test_barrier_reset();
+        "write_reset":        test_write_reset();
+        "result_stream":      test_result_stream();
+        "reset_core_split":   test_reset_core_split();
+        "reset_fabric_split": test_reset_fabric_split();
+        default:              fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
 
     $display("%0d records checked, %0d core resets, %0d fabric resets", record_count, core_reset_count, fabric_reset_count);
     if (!failed) begin

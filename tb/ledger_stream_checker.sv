@@ -15,7 +15,6 @@ module ledger_stream_checker #(
 );
 
   logic             waiting      = 1'b0;
-  logic             reset_before = 1'b0;
   logic [WIDTH-1:0] held_data    = '0;
   logic             held_last    = 1'b0;
   logic             started      = 1'b0;
@@ -44,17 +43,29 @@ module ledger_stream_checker #(
     end
   end
 
-  // TVALID may fall at the first edge of a reset, not later. Nothing is
-  // judged at the very first edge, where no reset has acted yet.
-  always @(posedge clk) begin
-    if (sender_reset && reset_before && tvalid) begin
-      fail("TVALID high while the sender is in reset");
+  // TVALID falls as soon as the sender's reset is asserted and stays low
+  // while it is held. Each check waits a picosecond for the sender's own
+  // response to the same event.
+  always @(posedge sender_reset) begin
+    #(0.001);
+    if (sender_reset && tvalid) begin
+      fail("TVALID high after the sender's reset was asserted");
     end
+  end
+
+  always @(posedge tvalid) begin
+    #(0.001);
+    if (sender_reset && tvalid) begin
+      fail("TVALID raised while the sender is in reset");
+    end
+  end
+
+  // Nothing is judged at the very first edge, where no reset has acted yet
+  always @(posedge clk) begin
     if (started && ready_forbidden && tready) begin
       fail("TREADY high while the logic behind the port is in reset");
     end
     started <= 1'b1;
-    reset_before <= sender_reset;
   end
 
 endmodule

@@ -28,6 +28,16 @@ module ledger_tile_tb;
   localparam int STATE_WALKING  = 1;
   localparam int STATE_FINISHED = 2;
 
+  localparam int STEP_OFFER = -1;
+  localparam int STEP_TAKE  = -2;
+
+  // A walk that ends on a triangle can wait for another thread's triangle in
+  // the tester, so its result may reach an empty register two triangle tests
+  // after its last word. The turn check counts a thread as finished inside
+  // the tile only a few cycles after that bound.
+  localparam int RESULT_LATENCY = 40;
+  localparam int SETTLE_CYCLES  = RESULT_LATENCY + 4;
+
   // --------------------------------------------------------------------------
   // Run settings
   // --------------------------------------------------------------------------
@@ -42,6 +52,7 @@ module ledger_tile_tb;
   bit    leaves_mode   = 1'b0;
   bit    reset_mode    = 1'b0;
   bit    pinned_threads = 1'b0;
+  bit    order_mode    = 1'b0;
   longint cycle_limit   = 200000;
   bit    verbose       = 1'b0;
 
@@ -173,6 +184,7 @@ module ledger_tile_tb;
   longint      thread_dispatch_end [0:THREADS-1];
   bit          thread_pending  [0:THREADS-1];
   longint      thread_fall_check [0:THREADS-1];
+  longint      thread_finished_at [0:THREADS-1];
 
   // The spine's view of each thread's fetch
   bit          fetch_valid     [0:THREADS-1];
@@ -207,6 +219,7 @@ module ledger_tile_tb;
       fail($sformatf("thread %0d ended its walk with a miss; the model hits triangle %0d", thread, expected[54:44]));
     end
     thread_state[thread] = STATE_FINISHED;
+    thread_finished_at[thread] = cycle;
   endfunction
 
   function automatic void go_to_entry(input int thread, input logic [15:0] entry, input longint data_edge,
@@ -567,6 +580,19 @@ module ledger_tile_tb;
   logic [43:0] result_held = '0;
   logic [THREADS-1:0] free_before = '0;
 
+  // Turn order of finished results
+  int          turn_last = -1;
+  bit          turn_waiting [0:THREADS-1];
+  longint      last_take_edge = -10;
+  int          empty_edges = 0;
+  int          turn_checks = 0;
+  int          turn_after_zero = 0;
+
+  // Round plan of the order run
+  int          order_plan [$];
+  int          order_round = 0;
+  logic [THREADS-1:0] order_threads = '0;
+
   bit          data_valid = 1'b0;
   int          data_thread = 0;
   logic [10:0] data_addr = '0;
@@ -614,6 +640,12 @@ module ledger_tile_tb;
     data_valid = 1'b0;
     result_waiting = 1'b0;
     partner_next = -1;
+    turn_last = -1;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      turn_waiting[thread] = 1'b0;
+    end
+    order_plan.delete();
+    order_threads = '0;
   endfunction
 
   function automatic void take_request();
@@ -708,6 +740,74 @@ module ledger_tile_tb;
     thread_taken[owner] = 1'b1;
     query_done[thread_query[owner]] = 1'b1;
     results_taken++;
+
+    // No thread that was surely finished at the last take may come between
+    // that thread and this one in turn. Nothing is checked before the
+    // first take after a reset.
+    if (turn_last >= 0) begin
+      if (turn_waiting.or() != 0) begin
+        turn_checks++;
+      end
+      for (int step = 1; step < THREADS; step++) begin
+        int thread;
+        thread = (turn_last + step) % THREADS;
+        if (thread == owner) begin
+          break;
+        end
+        if (turn_waiting[thread]) begin
+          fail($sformatf("tag %h of thread %0d offered after thread %0d was taken; thread %0d had finished and comes first in turn",
+                         res_tag, owner, turn_last, thread));
+        end
+      end
+      if (turn_last == 0 && turn_waiting[1] && turn_waiting[THREADS-1]) begin
+        turn_after_zero++;
+      end
+    end
+    turn_last = owner;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      turn_waiting[thread] = thread_state[thread] == STATE_FINISHED && !thread_taken[thread] &&
+                             cycle - thread_finished_at[thread] >= SETTLE_CYCLES;
+    end
+    last_take_edge = cycle;
+  endfunction
+
+  // Round r walks thread r % THREADS alone and holds its result, then
+  // finishes both other threads before the first take. In every second set
+  // of THREADS rounds only the thread before it in turn is finished by the
+  // first take, and the remaining thread is dispatched after it.
+  function automatic void plan_round();
+    int first;
+    first = order_round % THREADS;
+    order_plan.delete();
+    order_plan.push_back(first);
+    order_plan.push_back(STEP_OFFER);
+    if ((order_round / THREADS) % 2 == 0) begin
+      for (int step = 1; step < THREADS; step++) begin
+        order_plan.push_back((first + step) % THREADS);
+      end
+      for (int step = 0; step < THREADS; step++) begin
+        order_plan.push_back(STEP_TAKE);
+      end
+    end else begin
+      for (int step = THREADS - 1; step > 0; step--) begin
+        order_plan.push_back((first + step) % THREADS);
+        order_plan.push_back(STEP_TAKE);
+      end
+      order_plan.push_back(STEP_TAKE);
+    end
+    order_threads = '0;
+    order_round++;
+  endfunction
+
+  // Every thread of the round has been finished long enough or is done
+  function automatic bit round_settled();
+    for (int thread = 0; thread < THREADS; thread++) begin
+      if (order_threads[thread] && thread_state[thread] != STATE_IDLE && !thread_taken[thread] &&
+          (thread_state[thread] != STATE_FINISHED || cycle - thread_finished_at[thread] < SETTLE_CYCLES)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   // Pick the response to tag this cycle. In the leaves run a word that
@@ -775,15 +875,23 @@ module ledger_tile_tb;
       return;
     end
     thread = -1;
-    for (int offset = 0; offset < THREADS; offset++) begin
-      int candidate;
-      candidate = (dispatch_round + offset) % THREADS;
-      if (pinned_threads) begin
-        candidate = dispatch_queue[0] % THREADS;
+    if (order_mode) begin
+      if (order_plan.size() != 0 && order_plan[0] >= 0 && (dsp_free[order_plan[0]] || first_after_reset) &&
+          !thread_pending[order_plan[0]] && thread_state[order_plan[0]] == STATE_IDLE) begin
+        thread = order_plan.pop_front();
+        order_threads[thread] = 1'b1;
       end
-      if (thread < 0 && (dsp_free[candidate] || first_after_reset) && !thread_pending[candidate] &&
-          thread_state[candidate] == STATE_IDLE) begin
-        thread = candidate;
+    end else begin
+      for (int offset = 0; offset < THREADS; offset++) begin
+        int candidate;
+        candidate = (dispatch_round + offset) % THREADS;
+        if (pinned_threads) begin
+          candidate = dispatch_queue[0] % THREADS;
+        end
+        if (thread < 0 && (dsp_free[candidate] || first_after_reset) && !thread_pending[candidate] &&
+            thread_state[candidate] == STATE_IDLE) begin
+          thread = candidate;
+        end
       end
     end
     if (thread < 0) begin
@@ -852,6 +960,18 @@ module ledger_tile_tb;
         result_held = {res_tag, res_hit, res_tri, res_words};
         if (res_valid && res_ready) begin
           take_result();
+        end
+
+        // Finished results reach an empty register in time
+        empty_edges = res_valid ? 0 : empty_edges + 1;
+        if (empty_edges >= 2 && last_take_edge < cycle - 1) begin
+          for (int thread = 0; thread < THREADS; thread++) begin
+            if (thread_state[thread] == STATE_FINISHED && !thread_taken[thread] &&
+                cycle - thread_finished_at[thread] > RESULT_LATENCY + 1) begin
+              fail($sformatf("thread %0d finished %0d cycles ago and its result is not offered", thread,
+                             cycle - thread_finished_at[thread]));
+            end
+          end
         end
 
         // Requests
@@ -943,7 +1063,22 @@ module ledger_tile_tb;
           end
         end
 
-        res_ready <= ($urandom_range(99) < ready_percent);
+        // Takes of the order run, one at a time
+        if (order_mode) begin
+          if (order_plan.size() == 0 && dispatch_thread < 0 && dispatch_queue.size() != 0 && dsp_free == '1) begin
+            plan_round();
+          end
+          res_ready <= 1'b0;
+          if (order_plan.size() != 0 && order_plan[0] == STEP_OFFER && res_valid) begin
+            void'(order_plan.pop_front());
+          end else if (order_plan.size() != 0 && order_plan[0] == STEP_TAKE && res_valid && !res_ready &&
+                       round_settled()) begin
+            void'(order_plan.pop_front());
+            res_ready <= 1'b1;
+          end
+        end else begin
+          res_ready <= ($urandom_range(99) < ready_percent);
+        end
 
         // Resets of the reset run, each in a different state of the tile
         if (reset_mode && resets_done < 3 && results_taken >= reset_after[resets_done]) begin
@@ -1015,6 +1150,10 @@ module ledger_tile_tb;
         pinned_threads = 1'b1;
         cycle_limit = 1000000;
       end
+      "order": begin
+        case_name = "sustained";
+        order_mode = 1'b1;
+      end
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -1029,6 +1168,9 @@ module ledger_tile_tb;
     if (reset_mode && query_count > 64) begin
       query_count = 64;
     end
+    if (order_mode && query_count > 4 * THREADS * THREADS) begin
+      query_count = 4 * THREADS * THREADS;
+    end
     for (int query = 0; query < query_count; query++) begin
       dispatch_queue.push_back(query);
     end
@@ -1039,6 +1181,8 @@ module ledger_tile_tb;
       thread_fall_check[thread] = -1;
       thread_taken[thread] = 1'b0;
       thread_dispatch_end[thread] = 0;
+      thread_finished_at[thread] = 0;
+      turn_waiting[thread] = 1'b0;
       fetch_valid[thread] = 1'b0;
       fetch_tagged[thread] = 1'b0;
     end
@@ -1069,6 +1213,11 @@ module ledger_tile_tb;
       if (leaf_pairs == 0 || root_met == 0) begin
         fail("the leaves run never brought two threads into leaves together or a loop fetch onto a root fetch");
       end
+    end
+    $display("offers with a finished thread waiting: %0d, after thread 0 with both others finished: %0d", turn_checks,
+             turn_after_zero);
+    if (order_mode && turn_after_zero == 0) begin
+      fail("the order run never offered a result after thread 0 with both other threads finished");
     end
     if (reset_mode && resets_done < 3) begin
       fail($sformatf("only %0d of 3 resets were applied", resets_done));

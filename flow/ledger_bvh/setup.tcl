@@ -83,8 +83,9 @@ set scan_out_port     scan_out
 set scan_chains       12
 set scan_max_flops    600
 
-# Synchronizer first stages stay out of the chains.
-set scan_exclude      {*_sync.meta_q*}
+# Synchronizer first stages and the reset synchronizers stay out of the
+# chains.
+set scan_exclude      {*_sync.meta_q* *_reset_sync.*}
 
 # The scan ports are on the west edge, so chains run east and come back.
 set scan_port_edge    west
@@ -184,8 +185,10 @@ set eco_hold_margin_ps   10
 # hold repairs therefore see the SDC's 8 ps of hold uncertainty raised to
 # 18 ps at the tile clock pins and to 13 ps at the SRAM clock pins. On
 # top_full_5's routed database the ECO's repair session then inserted 189
-# hold buffers against 148.
-set eco_hold_pin_uncertainty_ps [dict create {g_tile*/clk_core} 18 {*u_macro/clk} 13]
+# hold buffers against 148. In top_full_7 flat timing then read hold 3.5 ps
+# worse than the tile's model, -0.5 ps into tile 8's dsp_data_q[39], so the
+# tile clock pins take 22 ps.
+set eco_hold_pin_uncertainty_ps [dict create {g_tile*/clk_core} 22 {*u_macro/clk} 13]
 # Vt swaps take setup to this margin, and hold buffers may not take it
 # below: the tile's figure, where extraction read a new net 23 ps slower
 # than its global-route estimate.

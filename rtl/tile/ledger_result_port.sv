@@ -26,20 +26,35 @@ module ledger_result_port
 );
 
   logic                  load;
+  logic [THREADS-1:0]    masked;
+  logic [THREADS-1:0]    pick;
+  logic [THREADS-1:0]    select_mask_q;
   logic [TAG_BITS-1:0]   tag_select;
   logic                  hit_select;
   logic [ADDR_BITS-1:0]  tri_select;
   logic [WORDS_BITS-1:0] words_select;
 
   // --------------------------------------------------------------------------
-  // Lowest finished thread
+  // Finished threads in turn
   // --------------------------------------------------------------------------
 
   // A result is loaded only into an empty register, so res_ready reaches no
   // flip-flop but res_valid_q. A thread is released once the register no
-  // longer holds its result.
+  // longer holds its result. The finished threads are loaded in turn,
+  // starting after the thread loaded last, so a finished result waits for at
+  // most THREADS - 1 others of its tile.
   assign load        = !res_valid_q & (|done);
-  assign result_load = {THREADS{load}} & done & (~done + 1'b1);
+  assign masked      = done & select_mask_q;
+  assign pick        = (masked != '0) ? (masked & (~masked + 1'b1)) : (done & (~done + 1'b1));
+  assign result_load = {THREADS{load}} & pick;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_mask_q <= '0;
+    end else if (load) begin
+      select_mask_q <= ~((pick - 1'b1) | pick);
+    end
+  end
 
   always_comb begin
     tag_select   = '0;

@@ -40,20 +40,23 @@ module ledger_bvh
 
   logic core_rst_n;
   logic fabric_rst_n;
+  logic fabric_port_n;
   logic [TILES-1:0] tile_rst_n_q;
 
   ledger_reset_sync u_core_reset_sync (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .test_mode  (test_mode),
+    .rst_out_n  (core_rst_n),
+    .rst_port_n ()
   );
 
   ledger_reset_sync u_fabric_reset_sync (
     .clk       (clk_fabric),
     .rst_in_n  (rst_fabric_n),
-    .test_mode (test_mode),
-    .rst_out_n (fabric_rst_n)
+    .test_mode  (test_mode),
+    .rst_out_n  (fabric_rst_n),
+    .rst_port_n (fabric_port_n)
   );
 
   // One register for each tile, placed at its reset pin, because a single
@@ -74,22 +77,17 @@ module ledger_bvh
   logic core_clear;
   logic fabric_run;
   logic fabric_clear;
-  logic core_mark;
-  logic core_held;
+  logic core_stop;
 
   ledger_domain_link u_link (
-    .test_mode          (test_mode),
-    .rst_core_pin_n     (rst_core_n),
-    .clk_core           (clk_core),
-    .core_rst_n         (core_rst_n),
-    .core_run           (core_run),
-    .core_clear         (core_clear),
-    .clk_fabric         (clk_fabric),
-    .fabric_rst_n       (fabric_rst_n),
-    .fabric_run         (fabric_run),
-    .fabric_clear       (fabric_clear),
-    .fabric_core_mark   (core_mark),
-    .fabric_core_held   (core_held)
+    .clk_core     (clk_core),
+    .core_rst_n   (core_rst_n),
+    .core_run     (core_run),
+    .core_clear   (core_clear),
+    .clk_fabric   (clk_fabric),
+    .fabric_rst_n (fabric_rst_n),
+    .fabric_run   (fabric_run),
+    .fabric_clear (fabric_clear)
   );
 
   // --------------------------------------------------------------------------
@@ -103,25 +101,24 @@ module ledger_bvh
   logic         beat_ready;
 
   ledger_ingress_fifo u_ingress_fifo (
-    .clk_fabric     (clk_fabric),
-    .fabric_rst_n   (fabric_rst_n),
-    .fabric_run     (fabric_run),
-    .fabric_clear   (fabric_clear),
-    .core_mark      (core_mark),
-    .core_held      (core_held),
-    .s_axis_tdata   (s_axis_tdata),
-    .s_axis_tvalid  (s_axis_tvalid),
-    .s_axis_tlast   (s_axis_tlast),
-    .s_axis_tready  (s_axis_tready),
-    .clk_core       (clk_core),
-    .core_rst_n     (core_rst_n),
-    .core_run       (core_run),
-    .core_clear     (core_clear),
-    .beat_valid     (beat_valid),
-    .beat_data      (beat_data),
-    .beat_last      (beat_last),
-    .beat_sop       (beat_sop),
-    .beat_ready     (beat_ready)
+    .clk_fabric       (clk_fabric),
+    .fabric_rst_n     (fabric_rst_n),
+    .fabric_run       (fabric_run),
+    .fabric_clear     (fabric_clear),
+    .fabric_core_stop (core_stop),
+    .s_axis_tdata     (s_axis_tdata),
+    .s_axis_tvalid    (s_axis_tvalid),
+    .s_axis_tlast     (s_axis_tlast),
+    .s_axis_tready    (s_axis_tready),
+    .clk_core         (clk_core),
+    .core_rst_n       (core_rst_n),
+    .core_run         (core_run),
+    .core_clear       (core_clear),
+    .beat_valid       (beat_valid),
+    .beat_data        (beat_data),
+    .beat_last        (beat_last),
+    .beat_sop         (beat_sop),
+    .beat_ready       (beat_ready)
   );
 
   // --------------------------------------------------------------------------
@@ -286,9 +283,10 @@ module ledger_bvh
     .put_ready     (put_ready),
     .clk_fabric    (clk_fabric),
     .fabric_rst_n  (fabric_rst_n),
+    .fabric_port_n (fabric_port_n),
     .fabric_run    (fabric_run),
     .fabric_clear  (fabric_clear),
-    .core_held     (core_held),
+    .core_stop     (core_stop),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tlast  (m_axis_tlast),

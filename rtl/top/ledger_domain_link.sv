@@ -3,9 +3,6 @@
 // ----------------------------------------------------------------------------
 
 module ledger_domain_link (
-  input  logic test_mode,
-  input  logic rst_core_pin_n,
-
   input  logic clk_core,
   input  logic core_rst_n,
   output logic core_run,
@@ -14,9 +11,7 @@ module ledger_domain_link (
   input  logic clk_fabric,
   input  logic fabric_rst_n,
   output logic fabric_run,
-  output logic fabric_clear,
-  output logic fabric_core_mark,
-  output logic fabric_core_held
+  output logic fabric_clear
 );
 
   // Only a fabric reset takes the link down, and a core reset is handled
@@ -35,8 +30,6 @@ module ledger_domain_link (
   logic [1:0] core_state_seen;
   logic       fabric_quiet;
   logic       core_quiet;
-  logic       core_mark_n;
-  logic       core_mark_seen_n;
 
   // --------------------------------------------------------------------------
   // Core side
@@ -131,29 +124,5 @@ module ledger_domain_link (
       end
     endcase
   end
-
-  // --------------------------------------------------------------------------
-  // Core reset seen from the fabric
-  // --------------------------------------------------------------------------
-
-  // The mark asserts with rst_core_n and stays low for at least two fabric
-  // edges, so even a short pulse is seen. It only tags ingress beats. The
-  // ports act on its synchronized copy, so that s_axis_tready never falls
-  // between two fabric edges.
-  ledger_reset_sync u_core_reset_mark (
-    .clk       (clk_fabric),
-    .rst_in_n  (rst_core_pin_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_mark_n)
-  );
-
-  ledger_sync_bit u_core_hold_sync (
-    .clk      (clk_fabric),
-    .async_in (core_mark_n),
-    .sync_out (core_mark_seen_n)
-  );
-
-  assign fabric_core_mark = !core_mark_n;
-  assign fabric_core_held = !core_mark_seen_n;
 
 endmodule

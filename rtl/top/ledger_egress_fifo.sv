@@ -14,9 +14,10 @@ module ledger_egress_fifo (
 
   input  logic        clk_fabric,
   input  logic        fabric_rst_n,
+  input  logic        fabric_port_n,
   input  logic        fabric_run,
   input  logic        fabric_clear,
-  input  logic        core_held,
+  input  logic        core_stop,
   output logic [63:0] m_axis_tdata,
   output logic        m_axis_tvalid,
   output logic        m_axis_tlast,
@@ -48,7 +49,7 @@ module ledger_egress_fifo (
   logic                 out_last_q;
   logic [63:0]          out_data_q;
   logic                 in_record_q;
-  logic                 held_q;
+  logic                 stop_q;
   logic                 flush_q;
   logic                 flush_wait_q;
   logic [INDEX_BITS:0]  flush_to_q;
@@ -123,17 +124,18 @@ module ledger_egress_fifo (
 
   // After a core reset the record on m_axis is finished and the records
   // published before the reset are dropped, one entry per cycle so that the
-  // read pointer never jumps. The target is taken one edge after the reset
-  // is seen, because a record published just before the reset can be seen
-  // that much later. Records published after the reset stay.
+  // read pointer never jumps. The fabric learns of the reset from the
+  // ingress port's stop request, and the target is taken one edge after the
+  // request is seen, because a record published just before the reset can
+  // be seen that much later. Records published after the reset stay.
   always_ff @(posedge clk_fabric) begin
-    held_q <= core_held;
+    stop_q <= core_stop;
   end
 
   always_ff @(posedge clk_fabric) begin
     if (fabric_clear) begin
       flush_q      <= 1'b0;
-    end else if (core_held && !held_q) begin
+    end else if (core_stop && !stop_q) begin
       flush_q      <= 1'b1;
       flush_wait_q <= 1'b1;
     end else if (flush_q) begin
@@ -177,7 +179,8 @@ module ledger_egress_fifo (
     end
   end
 
-  assign m_axis_tvalid = out_valid_q && fabric_rst_n;
+  // TVALID goes low as soon as rst_fabric_n is asserted
+  assign m_axis_tvalid = out_valid_q && fabric_port_n;
   assign m_axis_tlast  = out_last_q;
   assign m_axis_tdata  = out_data_q;
 

@@ -7,8 +7,7 @@ module ledger_ingress_fifo (
   input  logic         fabric_rst_n,
   input  logic         fabric_run,
   input  logic         fabric_clear,
-  input  logic         core_mark,
-  input  logic         core_held,
+  output logic         fabric_core_stop,
   input  logic [127:0] s_axis_tdata,
   input  logic         s_axis_tvalid,
   input  logic         s_axis_tlast,
@@ -32,7 +31,7 @@ module ledger_ingress_fifo (
   // throughput"). Four entries therefore carry one beat every fabric cycle.
   localparam int DEPTH      = 4;
   localparam int INDEX_BITS = 2;
-  localparam int WORD_BITS  = 131;
+  localparam int WORD_BITS  = 130;
 
   logic [WORD_BITS-1:0] storage_q [DEPTH];
   logic [INDEX_BITS:0]  write_bin_q;
@@ -50,15 +49,17 @@ module ledger_ingress_fifo (
   logic                 take;
   logic                 beat_valid_q;
   logic [129:0]         beat_q;
-  logic                 core_up_q;
+  logic                 stop_seen;
+  logic                 stop_ack_q;
+  logic                 pending_q;
+  logic                 stop_request_q;
+  logic                 stop_ack_seen;
+  logic                 stop_ack_seen_q;
   logic                 seek_q;
-  logic [1:0]           seek_wait_q;
-  logic                 seek_armed_q;
   logic [INDEX_BITS:0]  skip_to_q;
   logic [INDEX_BITS:0]  write_bin_seen;
-  logic                 head_marked;
+  logic                 seek_done;
   logic                 skip_step;
-  logic                 discard;
 
   // --------------------------------------------------------------------------
   // Fabric side
@@ -72,12 +73,22 @@ module ledger_ingress_fifo (
     .sync_out (read_gray_seen)
   );
 
-  // The port stops while the core is in reset. It learns of the reset two
-  // or three fabric edges late, so the beats taken meanwhile are written
-  // with a mark, and the core discards them with the traffic that the reset
-  // cut.
+  // The port stops while the core asks for it after a core reset, and
+  // answers one edge later, by which time its last write pointer is out.
+  ledger_sync_bit u_stop_request_sync (
+    .clk      (clk_fabric),
+    .async_in (stop_request_q),
+    .sync_out (stop_seen)
+  );
+
+  always_ff @(posedge clk_fabric) begin
+    stop_ack_q <= stop_seen;
+  end
+
+  assign fabric_core_stop = stop_seen;
+
   assign full           = write_gray_q == {~read_gray_seen[INDEX_BITS:INDEX_BITS-1], read_gray_seen[INDEX_BITS-2:0]};
-  assign s_axis_tready  = fabric_run && !core_held && !full && fabric_rst_n;
+  assign s_axis_tready  = fabric_run && fabric_rst_n && !stop_seen && !full;
   assign put            = s_axis_tvalid && s_axis_tready;
   assign write_bin_next = write_bin_q + 1'b1;
 
@@ -94,7 +105,7 @@ module ledger_ingress_fifo (
 
   always_ff @(posedge clk_fabric) begin
     if (put) begin
-      storage_q[write_bin_q[INDEX_BITS-1:0]] <= {core_mark, sop_q, s_axis_tlast, s_axis_tdata};
+      storage_q[write_bin_q[INDEX_BITS-1:0]] <= {sop_q, s_axis_tlast, s_axis_tdata};
     end
   end
 
@@ -124,37 +135,47 @@ module ledger_ingress_fifo (
   assign write_bin_seen[0] = write_gray_seen[2] ^ write_gray_seen[1] ^ write_gray_seen[0];
 
   assign empty         = read_gray_q == write_gray_seen;
-  assign head_marked   = storage_q[read_bin_q[INDEX_BITS-1:0]][WORD_BITS-1];
-  assign skip_step     = core_run && seek_q && seek_armed_q && (read_bin_q != skip_to_q);
-  assign discard       = core_run && !seek_q && !empty && head_marked;
-  assign take          = core_run && core_rst_n && !seek_q && !empty && !head_marked && (!beat_valid_q || beat_ready);
+  assign seek_done     = seek_q && (read_bin_q == skip_to_q);
+  assign skip_step     = core_run && seek_q && (read_bin_q != skip_to_q);
+  assign take          = core_run && core_rst_n && !pending_q && !empty && (!beat_valid_q || beat_ready);
   assign read_bin_next = read_bin_q + 1'b1;
 
-  // A core reset drops the beats taken before rst_core_n fell. Every such
-  // beat is visible to the core three cycles after the reset began, so the
-  // core then discards the entries up to that write pointer, one entry per
-  // cycle so that the read pointer never jumps. Marked beats can become
-  // visible later than that, and they are discarded whenever they reach the
-  // head.
+  // Core reset handshake
+  // A core reset drops every beat that the port took before it stopped. The
+  // core asks the port to stop, and once the answer is seen for two edges
+  // every write before the stop is visible, so the core moves its read
+  // pointer up to the write pointer then seen, one entry per cycle so that
+  // the pointer never jumps. The port opens again when the request falls,
+  // after the reset has ended, and a new request waits until the answer to
+  // the last one has fallen.
+  ledger_sync_bit u_stop_ack_sync (
+    .clk      (clk_core),
+    .async_in (stop_ack_q),
+    .sync_out (stop_ack_seen)
+  );
+
   always_ff @(posedge clk_core) begin
-    core_up_q <= core_rst_n;
+    stop_ack_seen_q <= stop_ack_seen;
   end
 
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
-      seek_q       <= 1'b0;
-    end else if (!core_rst_n && core_up_q && core_run) begin
-      seek_q       <= 1'b1;
-      seek_wait_q  <= 2'd3;
-      seek_armed_q <= 1'b0;
-    end else if (seek_q) begin
-      if (seek_wait_q != 2'd0) begin
-        seek_wait_q  <= seek_wait_q - 2'd1;
-      end else if (!seek_armed_q) begin
-        seek_armed_q <= 1'b1;
-        skip_to_q    <= write_bin_seen;
-      end else if (read_bin_q == skip_to_q) begin
-        seek_q       <= 1'b0;
+      pending_q      <= 1'b0;
+      stop_request_q <= 1'b0;
+      seek_q         <= 1'b0;
+    end else if (!core_rst_n || pending_q) begin
+      pending_q <= 1'b1;
+      if (!stop_request_q && !stop_ack_seen) begin
+        stop_request_q <= 1'b1;
+      end
+      if (stop_request_q && stop_ack_seen && stop_ack_seen_q && !seek_q) begin
+        seek_q    <= 1'b1;
+        skip_to_q <= write_bin_seen;
+      end
+      if (core_rst_n && seek_done) begin
+        pending_q      <= 1'b0;
+        stop_request_q <= 1'b0;
+        seek_q         <= 1'b0;
       end
     end
   end
@@ -163,7 +184,7 @@ module ledger_ingress_fifo (
     if (core_clear) begin
       read_bin_q  <= '0;
       read_gray_q <= '0;
-    end else if (take || skip_step || discard) begin
+    end else if (take || skip_step) begin
       read_bin_q  <= read_bin_next;
       read_gray_q <= read_bin_next ^ (read_bin_next >> 1);
     end
