@@ -25,9 +25,12 @@ top-%:
 # ----------------------------------------------------------------------------
 
 CHECK_FLOORPLAN := openroad -no_init -exit -python scripts/check_floorplan.py
+FLOORPLAN_STAGE ?= 3_place
 
-check-floorplan: $(BUILD)/3_place.odb
-	$(CHECK_FLOORPLAN) $(BLOCK)
+# The database is read as it is, so that no stage rule runs from here.
+check-floorplan:
+	$(call existing,$(BUILD)/$(FLOORPLAN_STAGE).odb)
+	$(CHECK_FLOORPLAN) $(BLOCK) --odb $(BUILD)/$(FLOORPLAN_STAGE).odb
 
 # The checker must reject tile settings that route into M7.
 test-check-floorplan: build/ledger_tile/3_place.odb
@@ -72,14 +75,14 @@ test-flow-checks: build/ledger_tile/3_place.odb
 # fails at the end if any did.
 SIGNOFF_THREADS ?= 8
 HANDOFF         := build/handoff
-FINAL_CHECKS    := CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final
+FINAL_CHECKS    := CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final FLOORPLAN_STAGE=6_final
 
 .PHONY: handoff signoff
 
 handoff:
 	$(MAKE) tile-views FLOW_THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) top-tile-views TILE_STAGE=6_final
-	$(MAKE) top-views FLOW_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) top-views TILE_STAGE=6_final FLOW_THREADS=$(SIGNOFF_THREADS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp -r build/ledger_tile/views $(HANDOFF)/ledger_tile
@@ -91,8 +94,8 @@ signoff: handoff
 	step() { echo "== $$*"; "$$@" || failed="$$failed [$$*]"; }; \
 	step signoff run signoff/ledger_tile.toml -j $(SIGNOFF_THREADS); \
 	step signoff run signoff/ledger_bvh.toml -j $(SIGNOFF_THREADS); \
-	step $(MAKE) check-floorplan BLOCK=ledger_tile; \
-	step $(MAKE) check-floorplan BLOCK=ledger_bvh; \
+	step $(MAKE) check-floorplan BLOCK=ledger_tile $(FINAL_CHECKS); \
+	step $(MAKE) check-floorplan BLOCK=ledger_bvh $(FINAL_CHECKS); \
 	step $(MAKE) tile-scan-shift $(FINAL_CHECKS); \
 	step $(MAKE) top-scan-shift $(FINAL_CHECKS); \
 	step $(MAKE) flat-timing $(FINAL_CHECKS); \

@@ -54,8 +54,10 @@ set_input_delay {*}$outside -min 50  [get_ports {rsp_valid* rsp_thread* rsp_data
 set_input_delay {*}$outside -max 900 [get_ports {dsp_valid dsp_last dsp_thread* dsp_data* res_ready}]
 set_input_delay {*}$outside -min 50  [get_ports {dsp_valid dsp_last dsp_thread* dsp_data* res_ready}]
 
-# One register at the top drives the reset of all twelve tiles, and inside
-# the tile it reaches every control flop, so each side gets half the cycle.
+# Each tile's reset comes from a register of its own at the top, placed at
+# the tile's rst_n pin, so the top needs little of the cycle. Inside the tile
+# rst_n fans out through a buffer tree to every control flop, so the tile
+# keeps 650 ps and the top is given 600 ps.
 set_input_delay {*}$outside -max 600 [get_ports rst_n]
 set_input_delay {*}$outside -min 0   [get_ports rst_n]
 

@@ -34,8 +34,9 @@ sdc = ["constraints/ledger_tile_shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# The reset leaves half the cycle to the top's tree to twelve tiles and half
-# to the tile's own tree.
+# Each tile's reset comes from a register of its own at the top, placed at
+# the tile's rst_n pin; the tile keeps 650 ps for its buffer tree to every
+# control flop, and the top is given 600 ps.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]

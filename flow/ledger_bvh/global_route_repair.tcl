@@ -21,10 +21,17 @@ report_stage place_global_route
 # Setup repair
 # ----------------------------------------------------------------------------
 
+# BUFx2 and BUFx3 are kept out of this repair, as they are out of the ECO's
+# slew repair. In top_full_7 the worst setup paths ran from bank 3 into tile
+# 0 through BUFx2 and BUFx3 of the placement stage, each driving a wire of
+# up to 120 ps with a transition of up to 356 ps.
+set small_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
+set_dont_use $small_buffers
 set cells_before [llength [$chip getInsts]]
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin $place_setup_margin_ps
 puts "place: [expr {[llength [$chip getInsts]] - $cells_before}] cells added by setup repair on routed wires"
+unset_dont_use $small_buffers
 
 report_stage place_global_route_repair
 report_long_paths place_global_route_repair 200

@@ -92,6 +92,9 @@ for cell in merged.each_cell():
         print(f"stream: cell {cell.name} is not placed")
         errors += 1
 
-merged.write(out)
+# No date records, so that the same layout always gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(out, options)
 print(f"stream: {out}, {merged.cells()} cells")
 sys.exit(1 if errors else 0)
