@@ -11,19 +11,29 @@ queue, the 128-bit ingress and 64-bit egress AXI4-Stream ports and the control.
 
 ## Status
 
-Both levels are **signed off** by the sign-off command. The tile: SIGNOFF PASS with 28 checks on tile_full_4
-(commit e8803cf), on tile_full_5, rebuilt from an empty build folder with the flow of 8982734
-(`runs/2026-12-24_tile_full_5.rst`), and again on its current views (`runs/2026-12-25_top_full_7.rst`, section
-17). The top: SIGNOFF PASS with 29 checks on top_full_7 after its second ECO round (flow of d979be2), with the
-tile judged at the levels check (`runs/2026-12-25_top_full_7.rst`, section 19). That top was built by stages over
-several runs (top_full_5's placement, top_full_7's tree to route, ECO round 2 started by hand from round 1); a clean
-rebuild of it and `make signoff` end to end have not been run, and the project's own flat timing across both
-levels misses by 2.1 ps setup and 0.5 ps hold (see Open).
+The design is **not signed off**. It is signed off when one `make signoff` from a clean checkout gives SIGNOFF PASS
+at both levels and the project's own scripts pass (flat timing, scan shift, four-state simulation, floorplan and
+scan targets on the final databases). That run has not been made, and no layout of the current RTL has been
+finished. Each known miss stands in `signoff/pending`.
+
+The RTL of both levels changed after the last layouts. The tile's result port offers its finished threads in turn,
+so that a finished result no longer waits without bound when the egress is the bottleneck. At the top each clock
+domain's logic is reset on its own clock's edges, `m_axis_tvalid` is low whenever `rst_fabric_n` is low, and a core
+reset stops the ingress port through a stop request and its answer (the specification, section 5.2). The bench
+tests `result_stream`, `reset_core_split` and `reset_fabric_split` cover both changes.
+
+The last layouts, of the RTL before that change, were judged level by level by the sign-off command. The tile gave
+SIGNOFF PASS with 28 checks on tile_full_5 (flow of 8982734, `runs/2026-12-24_tile_full_5.rst`) and again on its
+views as the top carried them (`runs/2026-12-25_top_full_7.rst`, section 17). The top gave SIGNOFF PASS with 29
+checks on top_full_7 after its second ECO round (flow of d979be2, same record, section 19). That top was built by
+stages over several runs, and on it the project's flat timing missed by one endpoint each way (-2.1 ps setup at SS
+and -0.5 ps hold at FF). Those figures are kept below as what they are.
 
 RTL freeze is declared at commit ec4c3d8. A later RTL change needs a reason from a run report, a review finding or a
-failing test, given in its commit message. One change has been made since: at ffbaae0 the collector selects a result
-on `ready_q` alone, because every setup miss of top_full_3's sign-off ran from a tile's `res_valid` through the old
-selection (`runs/2026-12-23_top_full_3.rst`, section 9).
+failing test, given in its commit message. Two changes have been made since: at ffbaae0 the collector selects a
+result on `ready_q` alone, because every setup miss of top_full_3's sign-off ran from a tile's `res_valid` through
+the old selection (`runs/2026-12-23_top_full_3.rst`, section 9), and at 468d12e the result port and reset change above, each
+part shown first by a bench test that failed on the RTL before it (`runs/2026-12-25_reset_split.rst`).
 
 Closed:
 
@@ -32,57 +42,31 @@ Closed:
 - RTL of both levels at full size: twelve tiles of three threads, four banks of two `fakeram7_256x256`, the
   `fakeram7_64x256` query queue, 128-bit ingress and 64-bit egress
 - top and tile testbenches from the specification, with coverage and mutants in CI
-- the tile: SIGNOFF PASS (28 checks) on tile_full_4 and tile_full_5; the tile rebuilt from fresh clones
-  (tile_clean, tile_clean_2) gave the same stage figures, netlist and models; its figures are in
-  `runs/signoff.csv` from a run with `--record`
-- the top: SIGNOFF PASS (29 checks) on top_full_7 after ECO round 2, among them slack (+13.5 ps setup at SS, +3.5
-  ps hold), electrical (no pin over the slew limit), clocks (port skew 18.4 ps against 62.5 ps), DRC, LVS, routing,
-  IR drop (1.30% worst rail) and power (202.3 mW on the workload test at TT); its figures are in `runs/signoff.csv`
-  from that run, made with `--record` (`runs/2026-12-25_top_full_7.rst`, section 19)
-- the project's own checks on the finished tile: floorplan and scan targets, and the scan shift through all 8 chains
-- the top from synthesis to GDS and views (top_full_2, top_full_3 and top_full_5), with global route without
-  overflow and detailed route to 0 violations; top_full_5's ECO ended with 0 router markers. In the whole sign-off
-  run of top_full_5 DRC, LVS,
-  routing, IR drop (1.29% worst rail), power (202.4 mW), macros, crossings, equivalence, gate-level simulation and
-  the tile views pass (`runs/2026-12-24_top_full_5.rst`, section 9)
-- scan shift through all 12 top and 96 tile chains on the final netlists of top_full_5 and top_full_7
-- continuous integration: `.ci/run` in a clean clone of 8a6aabb with an empty HOME passed 18 steps of 18 in 13
-  minutes 46 s (beside a sign-off run of the tile), among them coverage and mutants at both levels
+- on the RTL before the change above: the tile and the top each with SIGNOFF PASS (tile_full_5, top_full_7), the
+  tile rebuilt from fresh clones with the same stage figures, netlist and models (tile_clean, tile_clean_2), the
+  project's floorplan and scan targets on the finished tile, and the scan shift through all 12 top and 96 tile
+  chains on the final netlists of top_full_5 and top_full_7
 
 Open:
 
-- the top's run top_full_7 (`runs/2026-12-25_top_full_7.rst`): top_full_5's placement with the tree step that hangs
-  registers on port paths on a leaf at their clock's mean arrival, global route without overflow and detailed route
-  to 0 violations; extracted before the ECO -106.4 ps setup at SS, -36.5 ps hold at FF, 194 slew pins. The ECO's
-  first round ended at -35.1 ps setup, +3.5 ps hold and 5 slew pins. Its second round, with the slew repair kept to
-  the 129 nets over 300 ps (d979be2), swapped 21 cells to SLVT, added 6 hold and 128 slew buffers and routed to 0
-  markers: extracted +13.5 ps setup at SS, +3.0 ps hold at FF, no pin over the slew or capacitance limit. That round
-  was started by hand from the kept first round (`ECO_FIRST_ROUND=2`), since the change leaves the first round's
-  steps as they were; the tile's ECO run again with the new scripts gave a byte-identical database. A clean rebuild
-  of the top with these scripts has not been run; the top's flow from placement to views takes about 6 h and its
-  whole sign-off run 2 h
-- the views stage writes the date into each GDS, so writing views again gives a GDS that no sign-off run has judged:
-  top_full_7's first whole sign-off run failed the levels check alone for that reason, and passed 28 checks; after
-  the tile's sign-off on its current GDS, the second whole run gave SIGNOFF PASS (sections 16, 17 and 19). Writing
-  GDS without date records has not been made
-- flat timing across the hierarchy on top_full_7 misses by one endpoint each way: -2.1 ps setup at SS (bank 3 into
-  tile 0's `buffer_word`, through the placement stage's BUFx2 and BUFx3 buffers) and -0.5 ps hold at FF (into tile
-  8's `dsp_data_q[39]`); the top with the tile's Liberty model reads +13.5 and +3.0 ps, so the model is up to about
-  15 ps kind at these inputs (section 15)
-- the worst setup paths of every top run since top_full_5 run from bank 3 into tiles 0 and 6 through the placement
-  stage's buffers, BUFx2 and BUFx3 among them, on wires of up to 120 ps; the placement stage does not yet keep those
-  cells out, as the ECO does (`runs/2026-12-25_top_full_7.rst`, section 7)
-- the top's ECO stage peaks at 42 GB in its router sessions and takes about 1 h 45 min a round when markers are
+- layout of the current RTL at both levels, its sign-off at both levels, and `make signoff` from a clean checkout
+  end to end, which has never run in one invocation. The top's flow from placement to views takes about 6 h and its
+  whole sign-off run 2 h, so the run spans sessions
+- flat timing across the hierarchy (`signoff/pending`, `flat_timing`): on top_full_7 it missed by -2.1 ps setup at
+  SS (bank 3 into tile 0's `buffer_word`, through placement-stage BUFx2 and BUFx3 buffers) and -0.5 ps hold at FF
+  (into tile 8's `dsp_data_q[39]`), where the top with the tile's Liberty model read +13.5 and +3.0 ps. The top's
+  placement-stage repair on routed wires now keeps BUFx2 and BUFx3 out, and its ECO holds 22 ps of hold
+  uncertainty at the tile clock pins in place of 18 ps; whether that meets flat timing is not yet known
+- the top's ECO stage peaked at 42 GB in its router sessions and took about 1 h 45 min a round when markers were
   left; it accepts a router marker of any type only when the router's whole-block rule check finds no marker within
   1 um of it, and does not judge the rule check's other markers, which the sign-off routing check does. A fresh
-  router session over the whole block reports Metal Spacing markers between the `clk_core` tree's top nets and VSS
-  that the route stage did not report (top_full_6 probe and top_full_7); their cause is not known
-- `make signoff` has not yet been run end to end in one invocation; both levels were built by the make targets it
-  calls, and only the tile has been rebuilt and signed off from a clean clone
+  router session over the whole block reported Metal Spacing markers between the `clk_core` tree's top nets and
+  VSS that the route stage did not report (top_full_6 probe and top_full_7); their cause is not known
 
 ## Targets and measured results
 
-The table below compares each target of the specification with the latest measurement. Runs are recorded in
+The table below compares each target of the specification with the latest measurement. The layout figures are of
+the RTL before the result port and reset change, since no layout of the current RTL has been finished. Runs are recorded in
 `runs/`, where `runs.csv` gives the commit of each. The SRAMs have a typical view only, so every top-level timing
 figure is an estimate.
 
@@ -93,7 +77,7 @@ figure is an estimate.
 | Sustained bank words | at least 3.0 a cycle | 3.357 (`bank_words_per_cycle`, 3 threads a tile) | top bench, ec4c3d8 | met |
 | Tile setup at SS, 1.25 ns | no negative slack | +3.0 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
 | Tile hold at FF | no negative slack | +9.4 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
-| Top setup and hold | no negative slack | +13.5 ps setup at SS and +3.5 ps hold, whole sign-off run; flat timing -2.1 ps setup at SS and -0.5 ps hold at FF (one endpoint each) | top_full_7 after ECO round 2, d979be2 (runs/2026-12-25_top_full_7.rst, sections 15 and 19) | met with the tile model, open flat |
+| Top setup and hold | no negative slack | +13.5 ps setup at SS and +3.5 ps hold, whole sign-off run; flat timing -2.1 ps setup at SS and -0.5 ps hold at FF (one endpoint each) | top_full_7 after ECO round 2, d979be2 (runs/2026-12-25_top_full_7.rst, sections 15 and 19) | open (flat timing missed) |
 | Tile utilization | 58% | 58.42% placed | tile_full_3, 908aa84 | met |
 | Channels between tiles | at most 10 um | 5.292 um | top_full_2, dd6bf26 | met |
 | Uncertainty, derates, port delays | 40/75 ps setup, 8 ps hold, 5%, 1.0 ns in, 1.25 ns out | in the SDC of each mode; the sign-off sdc check passes on the tile | tile_full_4 | met |
@@ -102,7 +86,7 @@ figure is an estimate.
 | Scan chains | 8 per tile, 12 at the top, at most 600 flops | tile 8 of 501 to 502, top 12 of 310 to 444; shift passes on the final netlists | tile_full_5, top_full_5 (runs/2026-12-24_top_full_5.rst, section 10) | met |
 | Coverage | 90% of lines and branches | tile 99.4% and 99.2%, top 99.8% and 99.5% | ec4c3d8 | met |
 | Mutants | 85% of all, 70% in control logic | tile 28 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (survivors in runs/2026-12-22_mutants.rst) | ec4c3d8 | met |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks) | tile_full_5, 8982734 (runs/2026-12-24_tile_full_5.rst), again on its current views (runs/2026-12-25_top_full_7.rst, section 17); top_full_7 after ECO round 2, d979be2 (runs/2026-12-25_top_full_7.rst, section 19) | met; neither level rebuilt from a clean checkout with the flow of d979be2 |
+| Sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean checkout, with the project's scripts passing | not run; on the RTL before the result port and reset change, tile SIGNOFF PASS (28 checks) and top SIGNOFF PASS (29 checks), each level judged on its own | tile_full_5, 8982734 (runs/2026-12-24_tile_full_5.rst); top_full_7 after ECO round 2, d979be2 (runs/2026-12-25_top_full_7.rst, section 19) | open |
 
 ## Documents
 
@@ -132,7 +116,7 @@ make and Python 3 (standard library only). The ASAP7 kit is read at run time fro
 | `make handoff` | both levels to their views, the tile first, copied to `build/handoff` |
 | `make signoff` | `make handoff`, the sign-off command on both levels and the project's own checks |
 | `make four-state` | four-state Icarus simulation: no unknown control output after reset |
-| `make check-floorplan BLOCK=ledger_tile` | floorplan and scan targets held against the placed database |
+| `make check-floorplan BLOCK=ledger_tile` | floorplan and scan targets held against the placed database (`FLOORPLAN_STAGE=6_final`: the final one, as `make signoff` does) |
 | `make tile-scan-shift CHECK_TILE_STAGE=6_final` | scan shift simulation through every tile chain (`top-scan-shift` for the top) |
 | `make flat-timing CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_final` | flat timing of both levels' netlists and SPEF, every mode and corner |
 | `signoff run signoff/ledger_tile.toml` | the tile's sign-off (then `signoff/ledger_bvh.toml` for the top) |
