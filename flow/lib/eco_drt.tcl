@@ -109,8 +109,10 @@ if {$eco_fix} {
             set type [string trim $type]
             continue
         }
+        # Names keep the backslashes of escaped brackets, as odb stores them,
+        # so the sources are split on blanks and not read as a Tcl list.
         if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
-            foreach source $sources {
+            foreach source [regexp -all -inline {\S+} $sources] {
                 if {![regexp {^net:(\S+)$} $source -> name]} continue
                 set net [$chip findNet $name]
                 if {$net eq "NULL"} { error "eco: net $name at a $type marker not found" }
@@ -137,12 +139,24 @@ if {$eco_fix} {
         foreach bterm [$net getBTerms] { lappend places [list PIN [$bterm getName]] }
         return [lsort $places]
     }
+    # A net that a pass stopped on with DRT-1231 is routed again, not given
+    # its old wiring: on the tile's ECO of 468d12e the old wiring of such a
+    # scan-enable net stopped this session's first pass on the same net.
+    set no_access_names {}
+    if {[file exists $no_access_file]} {
+        set channel [open $no_access_file r]
+        set no_access_names [regexp -all -inline {\S+} [read $channel]]
+        close $channel
+    }
     foreach name $marker_nets {
         set net [$chip findNet $name]
         set original [$routed findNet $name]
         set types [join [lsort -unique [dict get $marker_types $name]] ", "]
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        if {$original ne "NULL" && [$original getWire] ne "NULL"
+        if {$name in $no_access_names} {
+            incr fix_unrouted
+            puts "eco: net $name ($types) stopped a pass without pin access before and is routed again"
+        } elseif {$original ne "NULL" && [$original getWire] ne "NULL"
             && [pin_places $net] eq [pin_places $original]} {
             [odb::dbWire_create $net] append [$original getWire]
             incr fix_restored
@@ -197,7 +211,8 @@ proc no_access_nets {block output} {
 # The stage is clean when its last pass ran to the end with no marker. A
 # second detailed_route in the same session kept the wiring of the nets at
 # markers although it had been destroyed, so there is one round. A stop in
-# the first pass leaves nets partly wired, and the stage then fails.
+# the first pass leaves nets partly wired, and eco_stage.sh then runs the
+# repair and route sessions again.
 detailed_route -single_step_dr -verbose 1 -output_drc $build/reports/eco_drc.rpt
 set complete 0
 foreach step $passes {

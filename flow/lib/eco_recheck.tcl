@@ -50,7 +50,7 @@ foreach line [split [read $channel] \n] {
     }
     if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
         set nets {}
-        foreach source $sources {
+        foreach source [regexp -all -inline {\S+} $sources] {
             if {[regexp {^net:(\S+)$} $source -> name]} { lappend nets $name }
         }
         continue

@@ -29,13 +29,10 @@ arenas=$3
 
 rounds=$(tclsh <<< "source flow/$BLOCK/setup.tcl; puts [expr {[info exists eco_rounds] ? \$eco_rounds : 1}]")
 
-# One round, from $ECO_INPUT. Returns non-zero when the round did not end
-# with 5_2_eco.odb.
-run_round() {
-    $openroad -log $build/logs/eco.log flow/lib/eco.tcl > /dev/null \
-        || { tail -n 20 $build/logs/eco.log; return 1; }
-    [ -f $build/5_2_eco_placed.odb ] || return 0
-    local try listed
+# Repair, route, and when markers are left the second router session and
+# the rule check. Returns non-zero when they did not end with 5_2_eco.odb.
+route_round() {
+    local try listed access
     for try in 1 2 3 4 5 6 7 8; do
         listed=$(cat $build/eco_no_tree_nets.txt 2>/dev/null | wc -l)
         $openroad -log $build/logs/eco_route.log flow/lib/eco_route.tcl > /dev/null && break
@@ -45,9 +42,16 @@ run_round() {
             tail -n 20 $build/logs/eco_route.log; return 1
         fi
     done
+    access=$(cat $build/eco_no_access_nets.txt 2>/dev/null | wc -l)
     MALLOC_ARENA_MAX=$arenas $openroad -log $build/logs/eco_drt.log flow/lib/eco_drt.tcl > /dev/null \
         || [ -f $build/5_2_eco_drc.odb ] \
         || { tail -n 20 $build/logs/eco_drt.log; return 1; }
+    # A first router pass stopped by DRT-1231 leaves nets partly wired.
+    if ! grep -q "^eco: .* markers after pass" $build/logs/eco_drt.log \
+        && [ $(cat $build/eco_no_access_nets.txt 2>/dev/null | wc -l) -gt $access ]; then
+        grep "stopped with DRT-1231" $build/logs/eco_drt.log
+        return 1
+    fi
     if [ -f $build/5_2_eco_drc.odb ]; then
         tail -n 3 $build/logs/eco_drt.log
         MALLOC_ARENA_MAX=$arenas $openroad -log $build/logs/eco_fix.log flow/lib/eco_fix.tcl > /dev/null \
@@ -60,6 +64,25 @@ run_round() {
             || { tail -n 20 $build/logs/eco_recheck.log; return 1; }
     fi
     [ -f $build/5_2_eco.odb ]
+}
+
+# One round, from $ECO_INPUT. Returns non-zero when the round did not end
+# with 5_2_eco.odb. When a router session stopped on a pin without access
+# point (DRT-1231), its net is listed in eco_no_access_nets.txt, and the
+# repair and route run again, up to three times, with the listed nets
+# routed from scratch by the repair session.
+run_round() {
+    $openroad -log $build/logs/eco.log flow/lib/eco.tcl > /dev/null \
+        || { tail -n 20 $build/logs/eco.log; return 1; }
+    [ -f $build/5_2_eco_placed.odb ] || return 0
+    local attempt access
+    for attempt in 1 2 3; do
+        access=$(cat $build/eco_no_access_nets.txt 2>/dev/null | wc -l)
+        route_round && return 0
+        [ $attempt -lt 3 ] && [ $(cat $build/eco_no_access_nets.txt 2>/dev/null | wc -l) -gt $access ] || return 1
+        echo "eco: a router pass stopped on a pin without access point, repair and route again"
+        rm -f $build/5_2_eco.odb $build/5_2_eco_drc.odb $build/5_2_eco_drc_first.odb
+    done
 }
 
 # Whether the round's extraction (reports/eco.metrics) misses a target.
