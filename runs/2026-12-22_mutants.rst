@@ -71,3 +71,23 @@ reaches the host outside the four-fabric-edge egress window, with every thread b
    All modules         25 of 30        27 of 30
    Control logic       19 of 20        19 of 20
    ==================  ==============  ==============
+
+4. Draw of CI at 542a741
+========================
+
+The result port and reset change of 468d12e changed the RTL, so CI at 542a741 drew new mutants. The tile caught 28
+of 30 (20 of 20 in control logic) and the top 28 of 30 (19 of 20, one more proved equivalent). The tile's new
+survivor in the result port's turn mask was caught by the tile bench's ``order`` run, added for it. The survivors
+left are of the kinds in section 2.
+
+.. table:: Survivors of CI at 542a741
+
+   =====  =====  ==========================================================  =================================
+   Level  Id     Mutant                                                      Same kind as
+   =====  =====  ==========================================================  =================================
+   top    1      ledger_dispatch_lane.sv:100, free-thread choice bit at 0    top 1
+   top    7      ledger_clock_gate.sv:22, gate clock input at 1              top 5
+   top    109    ledger_thread_context.sv:290, words saturation guard at 1   top 108
+   tile   12     ledger_sat_tester.sv:547, sign-only compare bit at 1        the tile's compare survivor
+   tile   21     ledger_thread_context.sv:133, stack-entry gate enable at 1  the tile's clock-gate survivor
+   =====  =====  ==========================================================  =================================

@@ -103,3 +103,6 @@ top_full_7_eco_1,50e9d5a,top,eco,-35.1,-59.0,3.5,0,6,n/a,47870
 top_full_7_final,50e9d5a,top,finish,-35.1,-59.0,3.5,0,n/a,n/a,47870
 top_full_7_eco_2,d979be2,top,eco,13.5,0.0,3.0,0,0,n/a,48047
 top_full_7_final_2,d979be2,top,finish,13.5,0.0,3.0,0,n/a,n/a,48047
+tile_full_6,e157d3a,tile,detailed_route,-29.4,-62.9,-1.7,0,0,n/a,36847
+tile_full_6_eco,e157d3a,tile,eco,11.2,0.0,9.4,0,2,n/a,36965
+tile_full_6_signoff,e157d3a,tile,signoff,12.7,0.0,9.4,n/a,0,5097.9,36965

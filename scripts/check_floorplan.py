@@ -59,10 +59,14 @@ def wire_shapes(wire):
     path = odb.dbWirePath()
     shape = odb.dbWirePathShape()
     shapes = []
+    # The iterator fills one shape object again and again, so each box is
+    # copied before the next step.
     while path_iterator.getNextPath(path):
         while path_iterator.getNextShape(shape):
             if shape.layer is not None:
-                shapes.append((shape.layer.getName(), shape.shape))
+                box = shape.shape
+                shapes.append((shape.layer.getName(),
+                               odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())))
     return shapes
 
 

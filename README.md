@@ -13,8 +13,8 @@ queue, the 128-bit ingress and 64-bit egress AXI4-Stream ports and the control.
 
 The design is **not signed off**. It is signed off when one `make signoff` from a clean checkout gives SIGNOFF PASS
 at both levels and the project's own scripts pass (flat timing, scan shift, four-state simulation, floorplan and
-scan targets on the final databases). That run has not been made, and no layout of the current RTL has been
-finished. Each known miss stands in `signoff/pending`.
+scan targets on the final databases). That run has not been made. Of the current RTL only the tile has been laid
+out (tile_full_6), and its sign-off fails on clock slew. Each known miss stands in `signoff/pending`.
 
 The RTL of both levels changed after the last layouts. The tile's result port offers its finished threads in turn,
 so that a finished result no longer waits without bound when the egress is the bottleneck. At the top each clock
@@ -42,6 +42,8 @@ Closed:
 - RTL of both levels at full size: twelve tiles of three threads, four banks of two `fakeram7_256x256`, the
   `fakeram7_64x256` query queue, 128-bit ingress and 64-bit egress
 - top and tile testbenches from the specification, with coverage and mutants in CI
+- continuous integration: `.ci/run` in a clean clone of 542a741 with an empty HOME passed 18 steps of 18 in 15
+  minutes 20 s (beside the tile's ECO), among them coverage and mutants at both levels
 - on the RTL before the change above: the tile and the top each with SIGNOFF PASS (tile_full_5, top_full_7), the
   tile rebuilt from fresh clones with the same stage figures, netlist and models (tile_clean, tile_clean_2), the
   project's floorplan and scan targets on the finished tile, and the scan shift through all 12 top and 96 tile
@@ -49,6 +51,17 @@ Closed:
 
 Open:
 
+- the tile of the current RTL, tile_full_6 (flow of e157d3a, `runs/2026-12-26_tile_full_6.rst`): its sign-off passes
+  26 checks (setup +12.7 ps at SS, hold +9.4 ps, DRC, LVS, routing, IR drop, power 7.06 mW) and fails clock slew at
+  TT, 82.958 ps against 60 ps on 3 of 4,011 clock pins, on one clock leaf that reaches over 42 um to two `free_q`
+  flops that timing repair sized up to SDFHx4. The scan shift passes on its final netlist. The floorplan check on
+  its final database reads utilization 62.63% against 58 +- 1 (58.34% placed); whether that target also holds on
+  the final database is not settled, and both are in `signoff/pending`
+- the top's flow on tile_full_6's views was started by `make signoff` and had reached placement when this was
+  written; it is to be run again once the tile's clock slew is fixed
+- the ECO stage needed three fixes of its own scripts on tile_full_6 (a DRT-1231 stop, escaped net names and the
+  second session's restore of such a net); the stage discards the standard output of its OpenROAD sessions, where
+  a Tcl error is printed, so a failing session shows only its log's tail
 - layout of the current RTL at both levels, its sign-off at both levels, and `make signoff` from a clean checkout
   end to end, which has never run in one invocation. The top's flow from placement to views takes about 6 h and its
   whole sign-off run 2 h, so the run spans sessions
@@ -66,7 +79,7 @@ Open:
 ## Targets and measured results
 
 The table below compares each target of the specification with the latest measurement. The layout figures are of
-the RTL before the result port and reset change, since no layout of the current RTL has been finished. Runs are recorded in
+the RTL before the result port and reset change unless the row names tile_full_6, the only layout of the current RTL. Runs are recorded in
 `runs/`, where `runs.csv` gives the commit of each. The SRAMs have a typical view only, so every top-level timing
 figure is an estimate.
 
@@ -84,9 +97,9 @@ figure is an estimate.
 | SLVT share | at most 32% per level | tile 4.2%, top 1.5% (the flow's count on the final database) | tile_full_4; top_full_7 after ECO round 2 | met |
 | Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.684% (worst rail); top 1.30% worst rail (9.12 mV), with ideal supplies on the M9 pins | tile_full_4; top_full_7 after ECO round 2 (runs/2026-12-25_top_full_7.rst, section 19) | met |
 | Scan chains | 8 per tile, 12 at the top, at most 600 flops | tile 8 of 501 to 502, top 12 of 310 to 444; shift passes on the final netlists | tile_full_5, top_full_5 (runs/2026-12-24_top_full_5.rst, section 10) | met |
-| Coverage | 90% of lines and branches | tile 99.4% and 99.2%, top 99.8% and 99.5% | ec4c3d8 | met |
-| Mutants | 85% of all, 70% in control logic | tile 28 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (survivors in runs/2026-12-22_mutants.rst) | ec4c3d8 | met |
-| Sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean checkout, with the project's scripts passing | not run; on the RTL before the result port and reset change, tile SIGNOFF PASS (28 checks) and top SIGNOFF PASS (29 checks), each level judged on its own | tile_full_5, 8982734 (runs/2026-12-24_tile_full_5.rst); top_full_7 after ECO round 2, d979be2 (runs/2026-12-25_top_full_7.rst, section 19) | open |
+| Coverage | 90% of lines and branches | tile 99.4% and 99.2%, top 99.8% and 99.8% | CI at 542a741 | met |
+| Mutants | 85% of all, 70% in control logic | tile 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20 with one proved equivalent (survivors in runs/2026-12-22_mutants.rst, section 4) | CI at 542a741 | met |
+| Sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean checkout, with the project's scripts passing | not run; tile_full_6 of the current RTL: SIGNOFF FAIL on clock slew alone (26 checks pass); on the RTL before the result port and reset change, tile SIGNOFF PASS (28 checks) and top SIGNOFF PASS (29 checks), each level judged on its own | tile_full_6, e157d3a (runs/2026-12-26_tile_full_6.rst); tile_full_5, 8982734 (runs/2026-12-24_tile_full_5.rst); top_full_7 after ECO round 2, d979be2 (runs/2026-12-25_top_full_7.rst, section 19) | open |
 
 ## Documents
 
