@@ -120,6 +120,10 @@ against 58 +- 1 (58.34% placed), which is listed in ``signoff/pending``.
 ==========
 
 The top's flow on these views started at 03:09 with ``make signoff
-SIGNOFF_THREADS=8`` and had reached its placement stage when this record
-was written; the session's end stops it. The tile's views will change when
+SIGNOFF_THREADS=8`` and was in its placement stage when this record was
+written. There the repair on global-route wires, with BUFx2 and BUFx3 kept
+out, reached +30.5 ps setup at SS (margin 30 ps), with the dispatcher's
+product registers and the collector's counters as the worst endpoints and
+no bank response path among them; hold at -11.8 ps was still to be
+repaired. The session's end stops the run. The tile's views will change when
 the clock slew is fixed, which will run the top again from synthesis.
