@@ -103,8 +103,14 @@ mW), equivalence and gate-level simulation pass. The slow pins hang on
 ten sinks reach from x = 8.7 to 50.4 um, although the tree's clusters are
 set to 25 um. The two far sinks, the ``free_q`` flops of threads 1 and 2,
 were SDFHx1 after the tree and SDFHx4 in SLVT in the final database, sized
-up by the later timing repairs. The miss is listed in ``signoff/pending``;
-no fix has been tried.
+up by the later timing repairs. The miss is listed in ``signoff/pending``.
+
+The tree was then built again in a scratch folder from tile_full_6's
+placement with the clusters 15 um across instead of 25 um (``make tile-cts``
+only). The farthest clock pin of any ``clk_core`` leaf is then 18.7 um from
+its buffer (Manhattan), against 34.7 um before, and the stage's WNS and hold
+are unchanged (+0.5 and +9.9 ps). The setting is taken into the flow; the
+tile has not been routed or signed off with it.
 
 The project's own checks on the final database: the scan shift passes
 through all 8 chains (501 to 502 flops). The floorplan check found two

@@ -54,7 +54,9 @@ Open:
 - the tile of the current RTL, tile_full_6 (flow of e157d3a, `runs/2026-12-26_tile_full_6.rst`): its sign-off passes
   26 checks (setup +12.7 ps at SS, hold +9.4 ps, DRC, LVS, routing, IR drop, power 7.06 mW) and fails clock slew at
   TT, 82.958 ps against 60 ps on 3 of 4,011 clock pins, on one clock leaf that reaches over 42 um to two `free_q`
-  flops that timing repair sized up to SDFHx4. The scan shift passes on its final netlist. The floorplan check on
+  flops that timing repair sized up to SDFHx4. The tile's clock tree clusters are now 15 um across in place of
+  25 um, with which a tree built on tile_full_6's placement keeps every `clk_core` leaf within 19 um of its buffer;
+  the tile has not been laid out again with it. The scan shift passes on its final netlist. The floorplan check on
   its final database reads utilization 62.63% against 58 +- 1 (58.34% placed); whether that target also holds on
   the final database is not settled, and both are in `signoff/pending`
 - the top's flow on tile_full_6's views was started by `make signoff`. Its placement stage, with BUFx2 and BUFx3
