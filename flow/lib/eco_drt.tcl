@@ -191,8 +191,8 @@ foreach {size offset cost} $eco_route_near_passes {
 # no change touched, where a worker's edge separates the net's via on the
 # pin from the pin's access points. The workers of that batch keep their
 # wiring, the net is listed in eco_no_access_nets.txt, and the next pass,
-# on other worker edges, goes on. Later runs of the stage destroy its
-# wiring before routing.
+# on other worker edges, goes on. The repair session, run again by
+# eco_stage.sh, destroys its wiring before routing.
 proc no_access_nets {block output} {
     set names {}
     foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {

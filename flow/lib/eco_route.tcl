@@ -394,7 +394,7 @@ foreach net [$source getNets] {
     }
 }
 
-# Nets that an earlier run of this stage stopped on with DRT-1231 (a pin
+# Nets that an earlier attempt of this round stopped on with DRT-1231 (a pin
 # without access point) are routed again too. The router then reported
 # nets that no change had touched.
 set no_access_file $build/eco_no_access_nets.txt

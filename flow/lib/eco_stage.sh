@@ -116,7 +116,7 @@ keep_round() {
 first=${ECO_FIRST_ROUND:-1}
 if [ "$first" -eq 1 ]; then
     rm -f $build/5_2_eco_[0-9]*.odb $build/5_2_eco_[0-9]*.spef $build/reports/eco*_round[0-9]* \
-        $build/logs/eco*_round[0-9]* $build/eco_no_tree_nets_round[0-9]*
+        $build/logs/eco*_round[0-9]* $build/eco_no_tree_nets_round[0-9]* $build/eco_no_access_nets.txt
     export ECO_INPUT=5_route
     run_round || exit 1
     round=1
