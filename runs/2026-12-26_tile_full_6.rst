@@ -131,5 +131,9 @@ written. There the repair on global-route wires, with BUFx2 and BUFx3 kept
 out, reached +30.5 ps setup at SS (margin 30 ps), with the dispatcher's
 product registers and the collector's counters as the worst endpoints and
 no bank response path among them; hold at -11.8 ps was still to be
-repaired. The session's end stops the run. The tile's views will change when
+repaired. This top run is ``top_full_8`` in ``runs.csv``. Its placement
+ended at +60.4 ps setup and +9.7 ps hold, and its clock tree at +7.8 ps
+setup and -8.1 ps hold (``top_full_7``: +1.5 and +10.0 ps), which the global
+route stage repairs. Global route had started when this record was written,
+and the session's end stops the run. The tile's views will change when
 the clock slew is fixed, which will run the top again from synthesis.

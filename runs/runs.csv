@@ -106,3 +106,4 @@ top_full_7_final_2,d979be2,top,finish,13.5,0.0,3.0,0,n/a,n/a,48047
 tile_full_6,e157d3a,tile,detailed_route,-29.4,-62.9,-1.7,0,0,n/a,36847
 tile_full_6_eco,e157d3a,tile,eco,11.2,0.0,9.4,0,2,n/a,36965
 tile_full_6_signoff,e157d3a,tile,signoff,12.7,0.0,9.4,n/a,0,5097.9,36965
+top_full_8,e157d3a,top,cts,7.8,0.0,-8.1,n/a,n/a,n/a,44218

@@ -42,11 +42,11 @@ Closed:
 - RTL of both levels at full size: twelve tiles of three threads, four banks of two `fakeram7_256x256`, the
   `fakeram7_64x256` query queue, 128-bit ingress and 64-bit egress
 - top and tile testbenches from the specification, with coverage and mutants in CI
-- continuous integration: `.ci/run` in a clean clone of 2b6a63f with an empty HOME passed 18 steps of 18 in 17
-  minutes (beside the top's placement), among them coverage and mutants at both levels
+- continuous integration: `.ci/run` in a clean clone of ab550e3 with an empty HOME passed 18 steps of 18 in 20
+  minutes (beside the top's and the tile's flows), among them coverage and mutants at both levels
 - on the RTL before the change above: the tile and the top each with SIGNOFF PASS (tile_full_5, top_full_7), the
   tile rebuilt from fresh clones with the same stage figures, netlist and models (tile_clean, tile_clean_2), the
-  project's floorplan and scan targets on the finished tile, and the scan shift through all 12 top and 96 tile
+  project's floorplan and scan targets on the placed tile, and the scan shift through all 12 top and 96 tile
   chains on the final netlists of top_full_5 and top_full_7
 
 Open:
@@ -61,8 +61,8 @@ Open:
   the final database is not settled, and both are in `signoff/pending`
 - the top's flow on tile_full_6's views was started by `make signoff`. Its placement stage, with BUFx2 and BUFx3
   kept out of the repair on global-route wires, reached +30.5 ps setup at SS before its hold repair, with no bank
-  response path among the worst; the later stages had not run when this was written. It is to be run again once
-  the tile's clock slew is fixed
+  response path among the worst. Its clock tree ended at +7.8 ps setup (top_full_8 in `runs/runs.csv`), and global
+  route had started when this was written. It is to be run again once the tile's clock slew is fixed
 - the ECO stage needed three fixes of its own scripts on tile_full_6 (a DRT-1231 stop, escaped net names and the
   second session's restore of such a net); the stage discards the standard output of its OpenROAD sessions, where
   a Tcl error is printed, so a failing session shows only its log's tail
