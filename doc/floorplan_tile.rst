@@ -131,10 +131,10 @@ dispatcher and have the same budget.
 The dispatch inputs and ``res_ready`` come from the dispatcher and the
 collector, which sit in the spine up to the full length of a tile row away.
 They are captured in a register at the pins and get the same 900 ps as the
-response buses. ``rst_n`` is different, because one register at the top
-drives the reset of all twelve tiles, and inside the tile the reset reaches
-every control flip-flop and the enables of the clock gates. The cycle is
-split evenly, so the top gets 600 ps and the tile keeps 650 ps.
+response buses. ``rst_n`` is different: each tile's reset comes from a
+register of its own at the top, placed at the tile's ``rst_n`` pin, and the
+tile keeps 650 ps for its tree to every control flip-flop and clock-gate
+enable, so the top is given 600 ps.
 
 .. table:: Port delays in the functional mode (clk_core, 1,250 ps)
 

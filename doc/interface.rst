@@ -41,7 +41,9 @@ Function does not depend on the periods or their ratio. The figures of section
 13 hold at the listed periods.
 
 ``rst_core_n`` and ``rst_fabric_n`` are active low and may be asserted at any
-time without reference to a clock. A pulse of any length acts. Both resets must
+time without reference to a clock. A pulse of any length acts. After a core
+reset, ``rst_core_n`` must stay high until ``s_axis_tready`` has risen again and
+for one fabric cycle and two core cycles more. Both resets must
 be asserted at power-up. Each reset is caught by its own reset synchronizer,
 whose clocked output resets the logic of its domain on that domain's clock
 edges only, so the logic enters reset two or three edges after the pin falls.
