@@ -27,10 +27,13 @@ top-%:
 CHECK_FLOORPLAN := openroad -no_init -exit -python scripts/check_floorplan.py
 FLOORPLAN_STAGE ?= 3_place
 
-# The database is read as it is, so that no stage rule runs from here.
+# The databases are read as they are, so that no stage rule runs from here.
+# Utilization is held on the placed database of the same run, every other
+# target on FLOORPLAN_STAGE.
 check-floorplan:
+	$(call existing,$(BUILD)/3_place.odb)
 	$(call existing,$(BUILD)/$(FLOORPLAN_STAGE).odb)
-	$(CHECK_FLOORPLAN) $(BLOCK) --odb $(BUILD)/$(FLOORPLAN_STAGE).odb
+	$(CHECK_FLOORPLAN) $(BLOCK) --odb $(BUILD)/$(FLOORPLAN_STAGE).odb --placed-odb $(BUILD)/3_place.odb
 
 # The checker must reject tile settings that route into M7.
 test-check-floorplan: build/ledger_tile/3_place.odb

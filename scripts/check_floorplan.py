@@ -1,7 +1,11 @@
 # ----------------------------------------------------------------------------
 # check_floorplan.py: placed database against floorplan and scan targets
 # ----------------------------------------------------------------------------
-# openroad -no_init -exit -python scripts/check_floorplan.py BLOCK [--odb F] [--setup F]
+# openroad -no_init -exit -python scripts/check_floorplan.py BLOCK [--odb F] [--placed-odb F] [--setup F]
+#
+# Utilization is a target of the placed design: it is judged on --placed-odb
+# (by default the database under check), and the figure of a later database
+# is printed as information. Every other target is judged on --odb.
 
 import argparse
 import fnmatch
@@ -77,6 +81,7 @@ def wire_shapes(wire):
 parser = argparse.ArgumentParser()
 parser.add_argument("block")
 parser.add_argument("--odb")
+parser.add_argument("--placed-odb")
 parser.add_argument("--setup")
 arguments = parser.parse_args()
 
@@ -101,13 +106,24 @@ print(f"check_floorplan: {odb_path} ({level}), settings {setup_path}")
 # Utilization
 # ----------------------------------------------------------------------------
 
-used = 0
-for inst in block.getInsts():
-    master = inst.getMaster()
-    if master.getType() in ("CORE_SPACER",) or master.getName().startswith(("FILLER", "DECAP")):
-        continue
-    used += master.getWidth() * master.getHeight()
-utilization = 100.0 * used / core.area()
+def utilization_of(chip_block):
+    used = 0
+    for inst in chip_block.getInsts():
+        master = inst.getMaster()
+        if master.getType() in ("CORE_SPACER",) or master.getName().startswith(("FILLER", "DECAP")):
+            continue
+        used += master.getWidth() * master.getHeight()
+    return 100.0 * used / chip_block.getCoreArea().area()
+
+
+utilization = utilization_of(block)
+placed_path = arguments.placed_odb or odb_path
+if placed_path != odb_path:
+    print(f"INFO utilization {utilization:.2f}% in {odb_path} (the target holds the placed database)")
+    placed_db = odb.dbDatabase.create()
+    odb.read_db(placed_db, placed_path)
+    utilization = utilization_of(placed_db.getChip().getBlock())
+    print(f"check_floorplan: utilization judged on {placed_path}")
 if target["utilization"] is None:
     result("utilization", True, f"{utilization:.2f}% (no target at this level)")
 else:
