@@ -58,6 +58,7 @@ step flow_tile make tile-place FLOW_THREADS=6
 step floorplan_tile make check-floorplan BLOCK=ledger_tile
 step floorplan_rejects make test-check-floorplan
 step slvt_rejects make test-check-floorplan-slvt
+step placed_rejects make test-check-floorplan-placed
 step scan_shift_tile make tile-scan-shift CHECK_TILE_STAGE=3_place
 step scan_shift_rejects make test-scan-shift
 step flow_checks_reject make test-flow-checks

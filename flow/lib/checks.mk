@@ -21,7 +21,7 @@ WRITE_NETLIST := openroad -no_init -exit -threads 1 tests/scan/write_netlist.tcl
 existing = $(if $(wildcard $(1)),,$(error $(1) does not exist: run the flow first))
 
 .PHONY: scan-shift flat-timing test-scan-shift test-flat-timing \
-        test-check-floorplan-slvt test-check-floorplan-channel
+        test-check-floorplan-slvt test-check-floorplan-channel test-check-floorplan-placed
 
 $(CHECKS):
 	mkdir -p $@
@@ -119,6 +119,21 @@ test-check-floorplan-slvt: | $(CHECKS)
 	    echo "check_floorplan accepted a tile with 40% SLVT cells"; exit 1; fi
 	grep "^FAIL slvt" $(CHECKS)/check_floorplan_slvt.txt
 	@echo "check_floorplan rejects a tile with 40% SLVT cells"
+
+# Utilization is judged on the placed database given, not on the one under check.
+test-check-floorplan-placed: | $(CHECKS)
+	$(call existing,build/ledger_tile/3_place.odb)
+	openroad -no_init -exit -threads 1 tests/cases/check_floorplan/tile_placed_overfull.tcl \
+	    > $(CHECKS)/check_floorplan_overfull.log
+	@if $(CHECK_FLOORPLAN) ledger_tile --odb build/ledger_tile/3_place.odb \
+	    --placed-odb $(CHECKS)/check_floorplan_overfull.odb > $(CHECKS)/check_floorplan_overfull.txt; then \
+	    echo "check_floorplan accepted a placed tile 3% over its utilization"; exit 1; fi
+	grep "^FAIL utilization" $(CHECKS)/check_floorplan_overfull.txt
+	$(CHECK_FLOORPLAN) ledger_tile --odb $(CHECKS)/check_floorplan_overfull.odb \
+	    --placed-odb build/ledger_tile/3_place.odb > $(CHECKS)/check_floorplan_later.txt
+	grep "^INFO utilization" $(CHECKS)/check_floorplan_later.txt
+	grep "^PASS utilization" $(CHECKS)/check_floorplan_later.txt
+	@echo "check_floorplan judges utilization on the placed database alone"
 
 test-check-floorplan-channel: | $(CHECKS)
 	$(call existing,build/ledger_bvh/3_place.odb)
