@@ -42,8 +42,8 @@ Closed:
 - RTL of both levels at full size: twelve tiles of three threads, four banks of two `fakeram7_256x256`, the
   `fakeram7_64x256` query queue, 128-bit ingress and 64-bit egress
 - top and tile testbenches from the specification, with coverage and mutants in CI
-- continuous integration: `.ci/run` in a clean clone of ab550e3 with an empty HOME passed 18 steps of 18 in 20
-  minutes (beside the top's and the tile's flows), among them coverage and mutants at both levels
+- continuous integration: `.ci/run` in a clean clone of e767465 with an empty HOME passed 19 steps of 19 in 22
+  minutes (beside the tile's flow), among them coverage and mutants at both levels
 - on the RTL before the change above: the tile and the top each with SIGNOFF PASS (tile_full_5, top_full_7), the
   tile rebuilt from fresh clones with the same stage figures, netlist and models (tile_clean, tile_clean_2), the
   project's floorplan and scan targets on the placed tile, and the scan shift through all 12 top and 96 tile
