@@ -12,14 +12,24 @@ set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_rou
 
 # eco_fix.tcl sets eco_fix and sources this script for a second session on
 # the database that the first one left with markers (see "Open nets" below).
+# eco_reroute.tcl sets eco_reroute for a last session that routes every
+# signal net again (see "Whole-block route" below).
 if {![info exists eco_fix]} { set eco_fix 0 }
+if {![info exists eco_reroute]} { set eco_reroute 0 }
 
 # The second session takes the first session's database and report under
 # other names, so that a stop before its own routing leaves no
 # 5_2_eco_drc.odb and make reports the stop rather than the markers of the
 # first session.
 set ::clock_tree_built 1
-if {$eco_fix} {
+if {$eco_reroute} {
+    if {![file exists $build/5_2_eco_drc.odb] || ![file exists $build/reports/eco_drc.rpt]} {
+        error "eco: the whole-block route needs 5_2_eco_drc.odb and eco_drc.rpt of the second session"
+    }
+    file rename -force $build/5_2_eco_drc.odb $build/5_2_eco_drc_fix.odb
+    file rename -force $build/reports/eco_drc.rpt $build/reports/eco_drc_before_reroute.rpt
+    load_stage $build/5_2_eco_drc_fix.odb
+} elseif {$eco_fix} {
     if {![file exists $build/5_2_eco_drc.odb] || ![file exists $build/reports/eco_drc.rpt]} {
         error "eco: the second session needs 5_2_eco_drc.odb and eco_drc.rpt of the first"
     }
@@ -169,6 +179,42 @@ if {$eco_fix} {
     odb::dbDatabase_destroy $routed_db
 }
 
+# ----------------------------------------------------------------------------
+# Whole-block route (last session only)
+# ----------------------------------------------------------------------------
+
+# On the tile's ECO of 468d12e with 15 um clock clusters, the second session
+# ended with two Metal Spacing markers between M3 ends of signal nets and the
+# M3 pads of VSS via stacks (14 nm where the rule asks 18 nm), which the
+# rule check found again. One net was a scan-enable net whose pins the
+# repair had changed, so it had no routed wiring to take back, and the
+# marker passes, with and without the nets near the markers, left both.
+# The route stage's own detailed route of the same tile ended with no
+# marker. This session therefore destroys the wiring of every signal net and
+# routes the block again from the guides kept in the database, as the route
+# stage does; it is the stage result only when it ends with no marker.
+set reroute_nets 0
+if {$eco_reroute} {
+    remove_fillers
+    foreach net [$chip getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        incr reroute_nets
+    }
+    puts "eco: wiring of $reroute_nets signal nets destroyed, the whole block is routed again"
+    detailed_route -droute_end_iter $route_end_iteration -verbose 1 \
+        -output_drc $build/reports/eco_drc.rpt
+    set markers 0
+    set channel [open $build/reports/eco_drc.rpt r]
+    foreach line [split [read $channel] \n] {
+        if {[string match "violation type:*" [string trim $line]]} { incr markers }
+    }
+    close $channel
+    puts "eco: $markers markers after the whole-block route"
+} else {
+
 # A marker pass starts from the markers that the router already knows, and
 # a new session knows none: in the second session a first marker pass ended
 # at once with 0 markers and so proved nothing. Both sessions therefore
@@ -236,6 +282,7 @@ foreach step $passes {
 }
 drt::step_end
 set markers [expr {$complete ? [detailed_route_num_drvs] : max(1, [detailed_route_num_drvs])}]
+}
 
 filler_placement $route_fill_cells
 global_connect
@@ -271,7 +318,8 @@ set channel [open $build/reports/eco.metrics a]
 foreach {name value} [concat [dict filter $repair_metrics key eco_added eco_moved eco_vt_swaps eco_removed eco_nets] \
                           [list slew_violations $slew_violations cap_violations $cap_violations \
                           drc_markers $markers eco_fix $eco_fix eco_fix_restored $fix_restored \
-                          eco_fix_unrouted $fix_unrouted]] {
+                          eco_fix_unrouted $fix_unrouted eco_reroute $eco_reroute \
+                          eco_reroute_nets $reroute_nets]] {
     puts $channel [format "%-16s %s" $name $value]
     puts [format "metric %-16s %s" $name $value]
 }

@@ -12,6 +12,8 @@
 #   eco_drt.tcl      detailed route, fill and extraction of the changes
 #   eco_fix.tcl      second router session, when markers are left
 #   eco_recheck.tcl  the router's rule check, when markers are left after it
+#   eco_reroute.tcl  a whole-block detailed route, when the rule check finds
+#                    markers near those of the second session
 #
 # A block may ask for more rounds (eco_rounds in its setup.tcl, 1 when not
 # set). A later round starts from the result of the round before, renamed
@@ -60,8 +62,13 @@ route_round() {
     fi
     if [ -f $build/5_2_eco_drc.odb ]; then
         tail -n 3 $build/logs/eco_fix.log
-        $openroad -log $build/logs/eco_recheck.log flow/lib/eco_recheck.tcl > /dev/null \
-            || { tail -n 20 $build/logs/eco_recheck.log; return 1; }
+        if ! $openroad -log $build/logs/eco_recheck.log flow/lib/eco_recheck.tcl > /dev/null; then
+            tail -n 20 $build/logs/eco_recheck.log
+            grep -q "^eco: the rule check found [1-9][0-9]* markers near" $build/logs/eco_recheck.log || return 1
+            echo "eco: markers stay where the rule check finds them, the whole block is routed again"
+            MALLOC_ARENA_MAX=$arenas $openroad -log $build/logs/eco_reroute.log flow/lib/eco_reroute.tcl > /dev/null \
+                || { tail -n 20 $build/logs/eco_reroute.log; return 1; }
+        fi
     fi
     [ -f $build/5_2_eco.odb ]
 }
@@ -81,7 +88,7 @@ run_round() {
         route_round && return 0
         [ $attempt -lt 3 ] && [ $(cat $build/eco_no_access_nets.txt 2>/dev/null | wc -l) -gt $access ] || return 1
         echo "eco: a router pass stopped on a pin without access point, repair and route again"
-        rm -f $build/5_2_eco.odb $build/5_2_eco_drc.odb $build/5_2_eco_drc_first.odb
+        rm -f $build/5_2_eco.odb $build/5_2_eco_drc.odb $build/5_2_eco_drc_first.odb $build/5_2_eco_drc_fix.odb
     done
 }
 
@@ -159,7 +166,7 @@ while [ $round -lt $rounds ]; do
         case $file in *_round[0-9]*) continue;; esac
         mv $file ${file%.*}_round${next}_failed.${file##*.}
     done
-    rm -f $build/5_2_eco.odb $build/5_2_eco_drc.odb $build/5_2_eco_drc_first.odb \
+    rm -f $build/5_2_eco.odb $build/5_2_eco_drc.odb $build/5_2_eco_drc_first.odb $build/5_2_eco_drc_fix.odb \
         $build/5_2_eco_placed.odb $build/5_2_eco_repaired.odb
     for file in $build/reports/eco*_round$round.* $build/logs/eco*_round$round.*; do
         cp $file ${file/_round$round/}

@@ -54,7 +54,8 @@ inputs.cts       := flow/lib/common.tcl flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl 
 inputs.grt       := flow/lib/common.tcl flow/lib/grt.tcl $(BUILD)/4_cts.odb
 inputs.route     := flow/lib/common.tcl flow/lib/route.tcl $(BUILD)/5_1_grt.odb
 inputs.eco       := flow/lib/common.tcl flow/lib/eco_stage.sh flow/lib/eco.tcl flow/lib/eco_route.tcl \
-                    flow/lib/eco_drt.tcl flow/lib/eco_fix.tcl flow/lib/eco_recheck.tcl $(BUILD)/5_route.odb
+                    flow/lib/eco_drt.tcl flow/lib/eco_fix.tcl flow/lib/eco_recheck.tcl flow/lib/eco_reroute.tcl \
+                    $(BUILD)/5_route.odb
 inputs.finish    := flow/lib/common.tcl flow/lib/finish.tcl $(BUILD)/5_2_eco.odb
 inputs.views     := flow/lib/views.tcl flow/lib/stream.py flow/lib/timing_model.tcl flow/lib/model_tables.py \
                     $(wildcard $(BLOCK_DIR)/abstract.tcl) \
