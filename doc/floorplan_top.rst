@@ -607,75 +607,59 @@ from 151 um). What extraction still finds goes to the ECO stage (section
 13a. ECO on the Routed Top
 ==========================
 
-The ECO stage (``flow/lib/eco.tcl``, ``flow/lib/eco_route.tcl``) runs on the
-top as on the tile since top_full_3: the routed database is extracted, Vt
-swaps take setup to a 25 ps margin, drivers of nets slower than 300 ps go to
-SLVT, remaining setup, hold (to 6 ps, with a 10 ps margin) and slew are
-repaired with new cells, only new and changed cells are legalized, and the
-changed nets are routed again with the stage's own detailed-route schedule.
+The ECO stage runs on both levels after detailed route. Its sessions are
+run by ``flow/lib/eco_stage.sh``:
 
-In top_full_3 the stage first did not finish: its repair swapped 3,155
-drivers to SLVT for the 300 ps slew target, added 483 cells and sent 2,220
-nets to the router, and the router, in the same session as the timing
-graph and the resizer, was killed for lack of memory at 49 GB
-(runs/2026-12-23_top_full_3.rst, section 5).
+- ``eco.tcl`` extracts the routed database and decides whether to repair.
+- ``eco_route.tcl`` swaps Vt to take setup to a 25 ps margin, moves the
+  drivers of nets slower than 300 ps to SLVT, repairs the remaining setup,
+  hold (to 6 ps, with a 10 ps margin) and slew with new cells, legalizes
+  only new and changed cells, and routes the changed nets globally. It is
+  run again while it stops on a new net without a global-route tree.
+- ``eco_drt.tcl`` routes the changed nets in a session without the timing
+  graph and the resizer, with glibc held to four heap arenas
+  (``ECO_MALLOC_ARENAS``): one pass over the whole block, then marker
+  passes, the last of them with the nets near the markers. A pass that
+  stops on a pin without access point (DRT-1231) lists its net, and the
+  repair and route run again, at most three times, with that net routed
+  from scratch.
+- ``eco_fix.tcl``, when markers are left, is a second router session. Each
+  signal net at a marker gets its wiring of the routed database back when
+  its pins and cells are unchanged and is routed again from its guides
+  otherwise; supply nets keep their wiring.
+- ``eco_recheck.tcl``, when markers are still left, runs the router's rule
+  check over the whole block. The database is the stage result when no
+  marker of that check lies within 1 um of a marker of the session. This
+  accepts Recheck markers, the router's note that its connectivity check
+  trimmed a redundant piece of a net (seen on scan-enable nets at SDFHx1
+  SE pins) without checking the rules again. Markers of the rule check
+  elsewhere are listed, not judged; the sign-off routing check judges the
+  layout.
+- ``eco_reroute.tcl``, when the rule check finds markers near the
+  session's, destroys the wiring of every signal net and routes the whole
+  block again from its guides with the route stage's detailed route. Its
+  database is the stage result only with no marker. Marker passes do not
+  clear an M3 end placed 14 nm from the M3 pad of a VSS via stack on a net
+  whose pins the repair changed, while the route stage's whole-block route
+  of the same placement ends clean.
 
-Since commit f1c6001 the stage runs in sessions. ``eco_route.tcl`` ends
-after the incremental global route and writes ``5_2_eco_repaired.odb``;
-``eco_drt.tcl`` routes it in a session without the timing graph, the
-parasitics and the resizer, with glibc held to four heap arenas
-(``ECO_MALLOC_ARENAS``). When markers are left, ``eco_fix.tcl`` runs a
-second router session on the first session's database. Each signal net
-named at a marker of the first session, of any type, gets its wiring of
-the routed database back when its pins and cells are unchanged, and is
-routed again from its guides otherwise; supply nets keep their wiring.
-The session starts with a pass over the whole block, since a marker pass
-in a new session knows no markers. Until the flow of top_full_7 only nets
-at Recheck markers were taken, and top_full_6's ECO stopped on five other
-markers (end-of-line spacing on M4 in one buffered tile response net, M3
-spacing between a scan-enable net and VSS) that every marker pass of the
-first session had left in place; a second session run on that database
-with the new rule, at 4 threads, cleared all five and reported seven
-Metal Spacing markers between unchanged clock nets and VDD or VSS on M1
-and M2 instead, which its marker passes did not move (section 8 of
-runs/2026-12-24_top_full_6.rst).
+The top asks for two rounds (``eco_rounds``), the tile for one. A second
+round repairs and routes the first round's result again when its
+extraction leaves setup or hold slack under zero or pins over the slew or
+capacitance limit. When the second round fails, the stage result is the
+first round's database and ``eco.metrics`` says so (``eco_round_failed``).
+The result is always the last round that ended, also when it reads worse
+than the one before. The round logic has been run with a stand-in for
+OpenROAD (met after one round, met after two, missed after two, second
+round failed, first round failed). On the top, a second round has ended
+only when started by hand from the first round's result
+(``ECO_FIRST_ROUND=2``, top_full_7); within one stage run it stopped in its
+repair session on RSZ-0074, whose cause is not known.
 
-When markers are left after the second session, of any type,
-``eco_recheck.tcl`` runs the router's rule check over the whole block and
-takes the database as the stage result only if no marker of that check
-lies within 1 um of a marker of the session. A Recheck marker is the
-router's note that its connectivity check trimmed a redundant piece of a
-net without checking the rules again; in top_full_3 three scan-enable nets
-reached SDFHx1 SE pins at both ends of the pin's own M2 bar, and the
-trimmed end came back after every pass. Run on top_full_6's first-session
-database, the check found all five of that session's markers again and
-failed the step (the same section). Markers elsewhere in the whole-block check are listed,
-not judged; the sign-off command's routing check judges the layout.
-
-The stage's sessions are run by ``flow/lib/eco_stage.sh``, in rounds;
-top_full_7 ran with them from its ECO on. The top asks for two
-(``eco_rounds``): when the first round's extraction leaves setup or hold
-slack under zero or pins over the slew or capacitance limit, a second
-round repairs and routes that result again, with the first round's
-database, SPEF, reports and logs kept under ``_1`` and ``_round1`` names.
-When the second round fails, the stage result is the first round's
-database, and ``eco.metrics`` says so (``eco_round_failed``). The result
-is always the last round that ended, also when it reads worse than the one
-before. The tile asks for one round. The round logic was tried with a
-stand-in for OpenROAD only (the five cases: met after one round, met after
-two, missed after two, second round failed, first round failed). The one
-top run with a second round, top_full_7, stopped in that round's repair
-session on RSZ-0074 eight times, each time on another net, also after a
-probe routed every net globally again first, so its stage result is the
-first round's database (runs/2026-12-25_top_full_7.rst, section 8); the
-cause is not known.
-
-Run again this way, the stage peaked at 40.9 GB, left 9 Recheck markers
-and none of the rule check's near them, and took the extracted top from
--69.2 to -38.1 ps setup, -58.9 to -9.9 ps hold and 106 to 16 slew pins
-(runs/2026-12-23_top_full_3.rst, section 7). Its sessions take about two
-hours at the top: repair 5 minutes, first router session 50 minutes,
-second 45 minutes, rule check 6 minutes.
+At the top a round takes about two hours (repair 5 minutes, first router
+session 50, second 45, rule check 6) and peaks at about 41 GB; a
+whole-block route there would take about as long as the route stage. The
+runs of each version of the stage are recorded in the runs folder.
 
 14. Hand-off Views
 ==================

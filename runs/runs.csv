@@ -107,3 +107,8 @@ tile_full_6,e157d3a,tile,detailed_route,-29.4,-62.9,-1.7,0,0,n/a,36847
 tile_full_6_eco,e157d3a,tile,eco,11.2,0.0,9.4,0,2,n/a,36965
 tile_full_6_signoff,e157d3a,tile,signoff,12.7,0.0,9.4,n/a,0,5097.9,36965
 top_full_8,e157d3a,top,cts,7.8,0.0,-8.1,n/a,n/a,n/a,44218
+tile_full_7,82af40f,tile,cts,0.5,0.0,9.9,n/a,n/a,n/a,36451
+tile_full_7_repair,82af40f,tile,global_route,-0.5,-0.9,-8.4,0,n/a,n/a,36821
+tile_full_7,ab550e3,tile,detailed_route,-8.5,-20.6,-11.0,0,0,n/a,36821
+tile_full_7_eco,1cd8150,tile,eco,19.9,0.0,9.3,0,0,n/a,36923
+tile_full_7_signoff,1cd8150,tile,signoff,16.6,0.0,9.3,n/a,0,5099.3,36923

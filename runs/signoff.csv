@@ -17,15 +17,15 @@ ledger_bvh,synth_cells,26746
 ledger_bvh,timed_endpoints,50635
 ledger_bvh,wire_length_um,2.65454e+06
 ledger_tile,bench_node_loop_cycles,1
-ledger_tile,cell_area_um2,5097.9
+ledger_tile,cell_area_um2,5099.27
 ledger_tile,core_area_um2,8188.86
 ledger_tile,die_area_um2,8609.34
 ledger_tile,excepted_endpoints,0
 ledger_tile,exceptions,2
-ledger_tile,hold_slack_ns,0.009426
+ledger_tile,hold_slack_ns,0.009321
 ledger_tile,period_ns,1.25
-ledger_tile,power_mw,7.05581
-ledger_tile,setup_slack_ns,0.012679
+ledger_tile,power_mw,7.11937
+ledger_tile,setup_slack_ns,0.016594
 ledger_tile,synth_cells,33147
 ledger_tile,timed_endpoints,16344
-ledger_tile,wire_length_um,249310
+ledger_tile,wire_length_um,250260

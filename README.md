@@ -13,8 +13,9 @@ queue, the 128-bit ingress and 64-bit egress AXI4-Stream ports and the control.
 
 The design is **not signed off**. It is signed off when one `make signoff` from a clean checkout gives SIGNOFF PASS
 at both levels and the project's own scripts pass (flat timing, scan shift, four-state simulation, floorplan and
-scan targets on the final databases). That run has not been made. Of the current RTL only the tile has been laid
-out (tile_full_6), and its sign-off fails on clock slew. Each known miss stands in `signoff/pending`.
+scan targets on the final databases). That run has not been made. Of the current RTL the tile has been laid out
+and gives SIGNOFF PASS on its own (tile_full_7); the top's flow on the tile's views was started by `make signoff`
+and has not ended. Each known miss stands in `signoff/pending`.
 
 The RTL of both levels changed after the last layouts. The tile's result port offers its finished threads in turn,
 so that a finished result no longer waits without bound when the egress is the bottleneck. At the top each clock
@@ -44,6 +45,10 @@ Closed:
 - top and tile testbenches from the specification, with coverage and mutants in CI
 - continuous integration: `.ci/run` in a clean clone of e767465 with an empty HOME passed 19 steps of 19 in 22
   minutes (beside the tile's flow), among them coverage and mutants at both levels
+- the tile of the current RTL, tile_full_7 (flow of 1cd8150, `runs/2026-12-26_tile_full_7.rst`): SIGNOFF PASS with
+  27 checks (setup +16.6 ps at SS, hold +9.3 ps at FF, clock slew 56.6 ps against 60, power 7.12 mW, IR drop
+  0.672%), and on its final database the project's floorplan and scan targets (utilization 58.34% placed) and the
+  scan shift through all 8 chains
 - on the RTL before the change above: the tile and the top each with SIGNOFF PASS (tile_full_5, top_full_7), the
   tile rebuilt from fresh clones with the same stage figures, netlist and models (tile_clean, tile_clean_2), the
   project's floorplan and scan targets on the placed tile, and the scan shift through all 12 top and 96 tile
@@ -51,24 +56,15 @@ Closed:
 
 Open:
 
-- the tile of the current RTL, tile_full_6 (flow of e157d3a, `runs/2026-12-26_tile_full_6.rst`): its sign-off passes
-  26 checks (setup +12.7 ps at SS, hold +9.4 ps, DRC, LVS, routing, IR drop, power 7.06 mW) and fails clock slew at
-  TT, 82.958 ps against 60 ps on 3 of 4,011 clock pins, on one clock leaf that reaches over 42 um to two `free_q`
-  flops that timing repair sized up to SDFHx4. The tile's clock tree clusters are now 15 um across in place of
-  25 um, with which a tree built on tile_full_6's placement keeps every `clk_core` leaf within 19 um of its buffer;
-  the tile has not been laid out again with it. The scan shift passes on its final netlist, and the floorplan check
-  passes every target, utilization on the placed database (58.34%) and the rest on the final one. Clock slew is in
-  `signoff/pending`
-- the top's flow on tile_full_6's views was started by `make signoff`. Its placement stage, with BUFx2 and BUFx3
-  kept out of the repair on global-route wires, reached +30.5 ps setup at SS before its hold repair, with no bank
-  response path among the worst. Its clock tree ended at +7.8 ps setup (top_full_8 in `runs/runs.csv`), and global
-  route had started when this was written. It is to be run again once the tile's clock slew is fixed
-- the ECO stage needed three fixes of its own scripts on tile_full_6 (a DRT-1231 stop, escaped net names and the
-  second session's restore of such a net); the stage discards the standard output of its OpenROAD sessions, where
-  a Tcl error is printed, so a failing session shows only its log's tail
-- layout of the current RTL at both levels, its sign-off at both levels, and `make signoff` from a clean checkout
-  end to end, which has never run in one invocation. The top's flow from placement to views takes about 6 h and its
-  whole sign-off run 2 h, so the run spans sessions
+- the top of the current RTL: `make signoff SIGNOFF_THREADS=8` started at 10:03 on tile_full_7's views
+  (top_full_9 in `runs/runs.csv`) and was in placement when this was written; the top's sign-off, flat timing and
+  the four-state simulation on it have not run. The top's flow from placement to views takes about 6 h and its whole
+  sign-off run 2 h, so the run spans sessions, and `make signoff` from a clean checkout has never run end to end in
+  one invocation
+- the ECO stage's sessions discard the standard output of OpenROAD, where a Tcl error is printed, so a failing
+  session shows only its log's tail. On tile_full_7 its marker passes could not clear two M3 ends 14 nm from VSS
+  via-stack pads, and the stage's new last session routed the whole tile again (about 50 minutes); at the top such a
+  session would take about as long as the route stage
 - flat timing across the hierarchy (`signoff/pending`, `flat_timing`): on top_full_7 it missed by -2.1 ps setup at
   SS (bank 3 into tile 0's `buffer_word`, through placement-stage BUFx2 and BUFx3 buffers) and -0.5 ps hold at FF
   (into tile 8's `dsp_data_q[39]`), where the top with the tile's Liberty model read +13.5 and +3.0 ps. The top's
@@ -83,7 +79,7 @@ Open:
 ## Targets and measured results
 
 The table below compares each target of the specification with the latest measurement. The layout figures are of
-the RTL before the result port and reset change unless the row names tile_full_6, the only layout of the current RTL. Runs are recorded in
+the RTL before the result port and reset change unless the row names tile_full_7, the tile of the current RTL. Runs are recorded in
 `runs/`, where `runs.csv` gives the commit of each. The SRAMs have a typical view only, so every top-level timing
 figure is an estimate.
 
@@ -92,18 +88,18 @@ figure is an estimate.
 | Node-test loop | 1 cycle | 1 (`node_loop_cycles`) | tile_full_4, e8803cf | met |
 | Fetch round trip | at most 8 cycles | 4 (`fetch_round_trip_cycles`) | top bench, ec4c3d8 | met |
 | Sustained bank words | at least 3.0 a cycle | 3.357 (`bank_words_per_cycle`, 3 threads a tile) | top bench, ec4c3d8 | met |
-| Tile setup at SS, 1.25 ns | no negative slack | +3.0 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
-| Tile hold at FF | no negative slack | +9.4 ps (sign-off, func) | tile_full_4, e8803cf; repeated by tile_clean_2, ffbaae0, and tile_full_5, 8982734 | met |
+| Tile setup at SS, 1.25 ns | no negative slack | +16.6 ps (sign-off, func) | tile_full_7, 1cd8150 (runs/2026-12-26_tile_full_7.rst) | met |
+| Tile hold at FF | no negative slack | +9.3 ps (sign-off, func and shift) | tile_full_7, 1cd8150 | met |
 | Top setup and hold | no negative slack | +13.5 ps setup at SS and +3.5 ps hold, whole sign-off run; flat timing -2.1 ps setup at SS and -0.5 ps hold at FF (one endpoint each) | top_full_7 after ECO round 2, d979be2 (runs/2026-12-25_top_full_7.rst, sections 15 and 19) | open (flat timing missed) |
-| Tile utilization | 58% | 58.42% placed | tile_full_3, 908aa84 | met |
+| Tile utilization | 58% | 58.34% placed (62.65% on the final database, not judged) | tile_full_7, 1cd8150 (placement of tile_full_6) | met |
 | Channels between tiles | at most 10 um | 5.292 um | top_full_2, dd6bf26 | met |
 | Uncertainty, derates, port delays | 40/75 ps setup, 8 ps hold, 5%, 1.0 ns in, 1.25 ns out | in the SDC of each mode; the sign-off sdc check passes on the tile | tile_full_4 | met |
-| SLVT share | at most 32% per level | tile 4.2%, top 1.5% (the flow's count on the final database) | tile_full_4; top_full_7 after ECO round 2 | met |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.684% (worst rail); top 1.30% worst rail (9.12 mV), with ideal supplies on the M9 pins | tile_full_4; top_full_7 after ECO round 2 (runs/2026-12-25_top_full_7.rst, section 19) | met |
-| Scan chains | 8 per tile, 12 at the top, at most 600 flops | tile 8 of 501 to 502, top 12 of 310 to 444; shift passes on the final netlists | tile_full_5, top_full_5 (runs/2026-12-24_top_full_5.rst, section 10) | met |
+| SLVT share | at most 32% per level | tile 4.2% (1,548 of 36,923 logic cells), top 1.5% (the flow's count on the final database) | tile_full_7, 1cd8150; top_full_7 after ECO round 2 | met |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.672% (worst rail, 4.70 mV); top 1.30% worst rail (9.12 mV), with ideal supplies on the M9 pins | tile_full_7, 1cd8150; top_full_7 after ECO round 2 (runs/2026-12-25_top_full_7.rst, section 19) | met |
+| Scan chains | 8 per tile, 12 at the top, at most 600 flops | tile 8 of 501 to 502, top 12 of 310 to 444; shift passes on the final netlists | tile_full_7, 1cd8150; top_full_5 (runs/2026-12-24_top_full_5.rst, section 10) | met |
 | Coverage | 90% of lines and branches | tile 99.4% and 99.2%, top 99.8% and 99.8% | CI at 542a741 | met |
 | Mutants | 85% of all, 70% in control logic | tile 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20 with one proved equivalent (survivors in runs/2026-12-22_mutants.rst, section 4) | CI at 542a741 | met |
-| Sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean checkout, with the project's scripts passing | not run; tile_full_6 of the current RTL: SIGNOFF FAIL on clock slew alone (26 checks pass); on the RTL before the result port and reset change, tile SIGNOFF PASS (28 checks) and top SIGNOFF PASS (29 checks), each level judged on its own | tile_full_6, e157d3a (runs/2026-12-26_tile_full_6.rst); tile_full_5, 8982734 (runs/2026-12-24_tile_full_5.rst); top_full_7 after ECO round 2, d979be2 (runs/2026-12-25_top_full_7.rst, section 19) | open |
+| Sign-off | SIGNOFF PASS at both levels from one `make signoff` on a clean checkout, with the project's scripts passing | not run; of the current RTL, tile SIGNOFF PASS (27 checks) on its own and the top not yet laid out; on the RTL before the result port and reset change, tile SIGNOFF PASS (28 checks) and top SIGNOFF PASS (29 checks), each level judged on its own | tile_full_7, 1cd8150 (runs/2026-12-26_tile_full_7.rst); tile_full_5, 8982734 (runs/2026-12-24_tile_full_5.rst); top_full_7 after ECO round 2, d979be2 (runs/2026-12-25_top_full_7.rst, section 19) | open |
 
 ## Documents
 
