@@ -43,8 +43,8 @@ Closed:
 - RTL of both levels at full size: twelve tiles of three threads, four banks of two `fakeram7_256x256`, the
   `fakeram7_64x256` query queue, 128-bit ingress and 64-bit egress
 - top and tile testbenches from the specification, with coverage and mutants in CI
-- continuous integration: `.ci/run` in a clean clone of e767465 with an empty HOME passed 19 steps of 19 in 22
-  minutes (beside the tile's flow), among them coverage and mutants at both levels
+- continuous integration: `.ci/run` in a clean clone of 4ccc79a with an empty HOME passed 19 steps of 19 in 15
+  minutes (beside the top's flow), among them coverage and mutants at both levels
 - the tile of the current RTL, tile_full_7 (flow of 1cd8150, `runs/2026-12-26_tile_full_7.rst`): SIGNOFF PASS with
   27 checks (setup +16.6 ps at SS, hold +9.3 ps at FF, clock slew 56.6 ps against 60, power 7.12 mW, IR drop
   0.672%), and on its final database the project's floorplan and scan targets (utilization 58.34% placed) and the
@@ -57,7 +57,8 @@ Closed:
 Open:
 
 - the top of the current RTL: `make signoff SIGNOFF_THREADS=8` started at 10:03 on tile_full_7's views
-  (top_full_9 in `runs/runs.csv`) and was in placement when this was written; the top's sign-off, flat timing and
+  (top_full_9 in `runs/runs.csv`); its placement ended at +62.9 ps setup and +9.8 ps hold and its clock tree at
+  +4.5 ps and +4.0 ps, and it was in global route when this was written; the top's sign-off, flat timing and
   the four-state simulation on it have not run. The top's flow from placement to views takes about 6 h and its whole
   sign-off run 2 h, so the run spans sessions, and `make signoff` from a clean checkout has never run end to end in
   one invocation
