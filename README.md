@@ -58,7 +58,7 @@ Open:
 
 - the top of the current RTL: `make signoff SIGNOFF_THREADS=8` started at 10:03 on tile_full_7's views
   (top_full_9 in `runs/runs.csv`); its placement ended at +62.9 ps setup and +9.8 ps hold and its clock tree at
-  +4.5 ps and +4.0 ps, and its global route with repair at -27.4 ps setup (six bank 3 response bits into tile 0's
+  +4.5 ps and +4.0 ps, and its global route with repair at -27.4 ps setup (four bank 3 response bits into tile 0's
   `rsp_data` below zero, the path of top_full_7's flat-timing miss) and +8.1 ps hold with no overflow; it was in
   detailed route when this was written; the top's sign-off, flat timing and
   the four-state simulation on it have not run. The top's flow from placement to views takes about 6 h and its whole
