@@ -189,6 +189,12 @@ set eco_hold_margin_ps   10
 # worse than the tile's model, -0.5 ps into tile 8's dsp_data_q[39], so the
 # tile clock pins take 22 ps.
 set eco_hold_pin_uncertainty_ps [dict create {g_tile*/clk_core} 22 {*u_macro/clk} 13]
+# Flat timing read bank 3's response paths into tile 0 15.6 ps harder than
+# the top with the tile's Liberty model did (top_full_7: -2.1 against +13.5
+# ps), so the ECO's setup repairs see the SDC's 40 ps of setup uncertainty
+# raised to 56 ps at the tile clock pins. The SRAM clock pins keep the SDC's
+# 40 ps, stated here because they have a hold uncertainty of their own.
+set eco_setup_pin_uncertainty_ps [dict create {g_tile*/clk_core} 56 {*u_macro/clk} 40]
 # Vt swaps take setup to this margin, and hold buffers may not take it
 # below: the tile's figure, where extraction read a new net 23 ps slower
 # than its global-route estimate.

@@ -71,6 +71,23 @@ proc cell_state {} {
 
 set cells_before [cell_state]
 
+# A block may ask more setup margin at some clock pins than the SDC gives
+# (eco_setup_pin_uncertainty_ps: pin pattern and setup uncertainty in ps, in
+# place of the SDC's at those pins), where the timing views of a partition
+# read the paths into it more kindly than flat timing across the hierarchy.
+# It holds for every repair of this session, a last pass of Vt swaps after
+# the slew and hold repairs takes setup back to the margin with it, and it
+# is taken off before the reports.
+set setup_pins {}
+if {[info exists eco_setup_pin_uncertainty_ps]} {
+    dict for {pattern value} $eco_setup_pin_uncertainty_ps {
+        set pins [get_pins $pattern]
+        set_clock_uncertainty -setup $value $pins
+        lappend setup_pins $pins
+        puts "eco: setup uncertainty $value ps at [llength $pins] pins $pattern"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Setup and slew by Vt swaps
 # ----------------------------------------------------------------------------
@@ -224,10 +241,18 @@ proc repair_design_around_broken_routes {} {
 # margin (eco_hold_pin_uncertainty_ps: pin pattern and hold uncertainty in
 # ps, in place of the SDC's at those pins), where the nets that the repair
 # adds read slower on their global-route estimate than once extracted. It
-# holds for the hold repairs and is taken off before the reports.
+# holds for the hold repairs and is taken off before the reports. The
+# timer reads a pin's setup uncertainty as zero once the pin has a hold
+# uncertainty of its own, and the reverse, so each pattern here needs a
+# setup value in eco_setup_pin_uncertainty_ps, or the hold repair's setup
+# margin would be judged without the SDC's setup uncertainty at those pins.
 set hold_pins {}
 if {[info exists eco_hold_pin_uncertainty_ps]} {
     dict for {pattern value} $eco_hold_pin_uncertainty_ps {
+        if {![info exists eco_setup_pin_uncertainty_ps]
+            || ![dict exists $eco_setup_pin_uncertainty_ps $pattern]} {
+            error "eco: hold uncertainty at $pattern without a setup uncertainty there (eco_setup_pin_uncertainty_ps)"
+        }
         set pins [get_pins $pattern]
         set_clock_uncertainty -hold $value $pins
         lappend hold_pins $pins
@@ -253,6 +278,14 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_target_ps} {
 }
 foreach pins $hold_pins {
     unset_clock_uncertainty -hold $pins
+}
+if {[llength $setup_pins] > 0} {
+    puts [format "eco: setup %.1f ps with the pin uncertainty after the slew and hold repairs" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence vt_swap -repair_tns 100
+    foreach pins $setup_pins {
+        unset_clock_uncertainty -setup $pins
+    }
 }
 
 # ----------------------------------------------------------------------------
