@@ -615,7 +615,15 @@ run by ``flow/lib/eco_stage.sh``:
   drivers of nets slower than 300 ps to SLVT, repairs the remaining setup,
   hold (to 6 ps, with a 10 ps margin) and slew with new cells, legalizes
   only new and changed cells, and routes the changed nets globally. It is
-  run again while it stops on a new net without a global-route tree.
+  run again while it stops on a new net without a global-route tree. At the
+  top, the repairs see 56 ps of setup and 22 ps of hold uncertainty at the
+  tile clock pins and 40 and 13 ps at the SRAM clock pins (the SDC gives
+  40 and 8 ps): flat timing reads the paths into a tile harder than the
+  tile's model does, and new nets read slower once extracted than on their
+  estimate. A last pass of Vt swaps after the slew and hold repairs takes
+  setup back to the margin under that uncertainty. The timer reads a pin's
+  setup uncertainty as zero once the pin has a hold uncertainty of its own,
+  so the stage refuses a hold value at a pin without a setup value there.
 - ``eco_drt.tcl`` routes the changed nets in a session without the timing
   graph and the resizer, with glibc held to four heap arenas
   (``ECO_MALLOC_ARENAS``): one pass over the whole block, then marker
