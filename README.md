@@ -56,14 +56,13 @@ Closed:
 
 Open:
 
-- the top of the current RTL: `make signoff SIGNOFF_THREADS=8` started at 10:03 on tile_full_7's views
-  (top_full_9 in `runs/runs.csv`); its placement ended at +62.9 ps setup and +9.8 ps hold and its clock tree at
-  +4.5 ps and +4.0 ps, and its global route with repair at -27.4 ps setup (four bank 3 response bits into tile 0's
-  `rsp_data` below zero, the path of top_full_7's flat-timing miss) and +8.1 ps hold with no overflow; it was in
-  detailed route when this was written; the top's sign-off, flat timing and
-  the four-state simulation on it have not run. The top's flow from placement to views takes about 6 h and its whole
-  sign-off run 2 h, so the run spans sessions, and `make signoff` from a clean checkout has never run end to end in
-  one invocation
+- the top of the current RTL, top_full_9 on tile_full_7's views (`runs/2026-12-26_top_full_9.rst`): placement
+  +62.9 ps setup and +9.8 ps hold, clock tree +4.5 and +4.0 ps, global route with repair -27.4 ps setup and +8.1 ps
+  hold with no overflow, detailed route to 0 violations (extracted -49.9 ps setup at SS, -39.0 ps hold at FF, 193
+  pins over the slew limit, the worst paths from bank 3's responses into tiles 0 and 6). Its ECO stage was running
+  when this was written; its finish, views, the top's sign-off, flat timing and the four-state simulation on it
+  have not run. The top's flow from placement to views takes about 7 h and its whole sign-off run 2 h, so the run
+  spans sessions, and `make signoff` from a clean checkout has never run end to end in one invocation
 - the ECO stage's sessions discard the standard output of OpenROAD, where a Tcl error is printed, so a failing
   session shows only its log's tail. On tile_full_7 its marker passes could not clear two M3 ends 14 nm from VSS
   via-stack pads, and the stage's new last session routed the whole tile again (about 50 minutes); at the top such a
@@ -71,10 +70,14 @@ Open:
 - flat timing across the hierarchy (`signoff/pending`, `flat_timing`): on top_full_7 it missed by -2.1 ps setup at
   SS (bank 3 into tile 0's `buffer_word`, through placement-stage BUFx2 and BUFx3 buffers) and -0.5 ps hold at FF
   (into tile 8's `dsp_data_q[39]`), where the top with the tile's Liberty model read +13.5 and +3.0 ps. The top's
-  placement-stage repair on routed wires now keeps BUFx2 and BUFx3 out, and its ECO holds 22 ps of hold
-  uncertainty at the tile clock pins in place of 18 ps; whether that meets flat timing is not yet known
-- the top's ECO stage peaked at 42 GB in its router sessions and took about 1 h 45 min a round when markers were
-  left; it accepts a router marker of any type only when the router's whole-block rule check finds no marker within
+  placement-stage repair on routed wires now keeps BUFx2 and BUFx3 out, and its ECO repairs with 56 ps of setup and
+  22 ps of hold uncertainty at the tile clock pins (the SDC gives 40 and 8 ps); whether that meets flat timing is
+  not yet known. The ECOs of earlier top runs judged their hold repairs' setup margin without the SDC's setup
+  uncertainty at the tile and SRAM clock pins, since a pin's own hold uncertainty leaves its setup uncertainty at
+  zero in the timer; the stage now refuses a hold value at a pin without a setup value there
+- the top's route stage held 34 GB and was killed once for want of memory when the tile's ECO ran beside it, and
+  the top's ECO stage peaked at 42 GB in its router sessions and took about 1 h 45 min a round when markers were
+  left, so the top's routers run alone on this 48 GB machine; the ECO it accepts a router marker of any type only when the router's whole-block rule check finds no marker within
   1 um of it, and does not judge the rule check's other markers, which the sign-off routing check does. A fresh
   router session over the whole block reported Metal Spacing markers between the `clk_core` tree's top nets and
   VSS that the route stage did not report (top_full_6 probe and top_full_7); their cause is not known
