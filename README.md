@@ -77,8 +77,8 @@ Open:
   zero in the timer; the stage now refuses a hold value at a pin without a setup value there
 - the top's route stage held 34 GB and was killed once for want of memory when the tile's ECO ran beside it, and
   the top's ECO stage peaked at 42 GB in its router sessions and took about 1 h 45 min a round when markers were
-  left, so the top's routers run alone on this 48 GB machine; the ECO it accepts a router marker of any type only when the router's whole-block rule check finds no marker within
-  1 um of it, and does not judge the rule check's other markers, which the sign-off routing check does. A fresh
+  left, so the top's routers run alone on this 48 GB machine. The ECO accepts a router marker of any type only
+  when the router's whole-block rule check finds no marker within 1 um of it, and does not judge the rule check's other markers, which the sign-off routing check does. A fresh
   router session over the whole block reported Metal Spacing markers between the `clk_core` tree's top nets and
   VSS that the route stage did not report (top_full_6 probe and top_full_7); their cause is not known
 
