@@ -108,3 +108,12 @@ then read setup at +25.1 ps with the pin uncertainty, so the last Vt-swap
 pass found nothing to do: 616 cells added, 1 resized or moved, 458 Vt
 swaps; 1,558 nets routed again and 2,822 signal nets without wiring sent
 to the router.
+
+The first router session (from 17:31, peak 40.5 GB) ended its
+whole-block pass with 4,984 markers, its first marker pass with 42 and
+every later pass, to the last at 18:24, with the same 2: Metal Spacing on
+M3 between VSS and ``net45856`` at (464.796, 166.829) and ``net45850`` at
+(391.356, 226.817), each a gap of 14 nm, nets that the repair created.
+They are of the kind that the marker passes of ``tile_full_7``'s first
+ECO could not clear (M3 ends beside the M3 pads of the VSS via stacks),
+so the stage goes on to its second router session.
