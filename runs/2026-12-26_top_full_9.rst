@@ -114,6 +114,7 @@ whole-block pass with 4,984 markers, its first marker pass with 42 and
 every later pass, to the last at 18:24, with the same 2: Metal Spacing on
 M3 between VSS and ``net45856`` at (464.796, 166.829) and ``net45850`` at
 (391.356, 226.817), each a gap of 14 nm, nets that the repair created.
-They are of the kind that the marker passes of ``tile_full_7``'s first
-ECO could not clear (M3 ends beside the M3 pads of the VSS via stacks),
-so the stage goes on to its second router session.
+The top's grid has no M3 stripe, so VSS on M3 in the core is the pads of
+the M2-to-M5 via stacks: the markers are of the kind that the marker
+passes of ``tile_full_7``'s first ECO could not clear, and the stage goes
+on to its second router session.
