@@ -118,3 +118,17 @@ The top's grid has no M3 stripe, so VSS on M3 in the core is the pads of
 the M2-to-M5 via stacks: the markers are of the kind that the marker
 passes of ``tile_full_7``'s first ECO could not clear, and the stage goes
 on to its second router session.
+
+Extracted with those two markers' wiring (the first session's database,
+18:54): setup at SS +2.3 ps (worst bank 3's ``response_q[77]`` into tile 6's
+``rsp_data[800]``, then tile 11's ``res_tag[5]`` into the collector at +4.5
+ps and bank 3 into tile 0 from +9.2 ps), hold at FF +2.8 ps, 8 pins over
+the slew limit, 0 over the capacitance limit; 47,541 cells, SLVT 1.5%.
+On its estimates the repair session had left every endpoint at +25.1 ps
+or more with the tile pins' 56 ps (its first Vt-swap pass read -65.9 ps
+there against -49.9 ps without, the 16 ps of the pin uncertainty), so
+the tile inputs were at +41 ps or more against the SDC's 40 ps: routing
+and extraction took up to about 39 ps from the path into tile 6, whose
+response bit also feeds the other tiles of its column, where the hold
+repair put buffers. With 8 pins over the slew limit, the stage runs a
+second round once the first has ended.
