@@ -128,7 +128,6 @@ On its estimates the repair session had left every endpoint at +25.1 ps
 or more with the tile pins' 56 ps (its first Vt-swap pass read -65.9 ps
 there against -49.9 ps without, the 16 ps of the pin uncertainty), so
 the tile inputs were at +41 ps or more against the SDC's 40 ps: routing
-and extraction took up to about 39 ps from the path into tile 6, whose
-response bit also feeds the other tiles of its column, where the hold
-repair put buffers. With 8 pins over the slew limit, the stage runs a
+and extraction took up to about 39 ps from the path into tile 6. Which
+of the 1,558 rerouted nets lie on that path has not been read. With 8 pins over the slew limit, the stage runs a
 second round once the first has ended.
