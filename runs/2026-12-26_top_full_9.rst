@@ -131,3 +131,19 @@ the tile inputs were at +41 ps or more against the SDC's 40 ps: routing
 and extraction took up to about 39 ps from the path into tile 6. Which
 of the 1,558 rerouted nets lie on that path has not been read. With 8 pins over the slew limit, the stage runs a
 second round once the first has ended.
+
+The second router session (18:54 to 19:43, peak 31.7 GB) gave
+``net45850`` and ``net45856`` their wiring of the routed database back
+and ended with 8 markers, all Metal Spacing to VSS on M1 and M2: two on
+``net47868`` and six on nets of the ``clk_core`` tree (``clk_core_regs``
+and ``delaynet_1``, ``_3``, ``_4`` and ``_10_clk_core``), the kind that
+fresh router sessions at the top have reported before and the route stage
+has not. The router's whole-block rule check (to 19:56) found no marker
+within 1 um of them (718 elsewhere, not judged), so the stage took that
+database as round 1's result (``5_2_eco_1.odb``): extracted setup at SS
++2.0 ps (tile 6's ``rsp_data[800]``), hold at FF +2.8 ps, 8 pins over the
+slew limit, 0 over the capacitance limit, 47,541 cells, SLVT 1.5%.
+
+Round 2 started at 19:57 from that result, for the 8 slew pins. The end
+of the session stops it; it is to be run again with ``ECO_FIRST_ROUND=2``
+from ``5_2_eco_1.odb``.

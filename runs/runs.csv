@@ -117,3 +117,4 @@ top_full_9,1cd8150,top,cts,4.5,0.0,4.0,n/a,n/a,n/a,44409
 top_full_9_repair,1cd8150,top,global_route,-27.4,-50.2,8.1,0,n/a,7074.0,46925
 top_full_9,1cd8150,top,detailed_route,-27.4,-50.2,8.1,0,0,7074.0,46925
 top_full_9_eco_start,97f6f94,top,eco,-49.9,-281.0,-39.0,0,0,n/a,46925
+top_full_9_eco_1,97f6f94,top,eco,2.0,0.0,2.8,0,8,n/a,47541

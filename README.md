@@ -60,8 +60,9 @@ Open:
   +62.9 ps setup and +9.8 ps hold, clock tree +4.5 and +4.0 ps, global route with repair -27.4 ps setup and +8.1 ps
   hold with no overflow, detailed route to 0 violations (extracted -49.9 ps setup at SS, -39.0 ps hold at FF, 193
   pins over the slew limit, the worst paths from bank 3's responses into tiles 0 and 6). The ECO's first round
-  read +2.3 ps setup and +2.8 ps hold extracted, with 8 pins over the slew limit and 2 router markers (M3 spacing
-  to VSS) left for its second router session, which was running when this was written; its finish, views, the top's sign-off, flat timing and the four-state simulation on it
+  ended at +2.0 ps setup and +2.8 ps hold extracted, with 8 pins over the slew limit and 8 router markers (Metal
+  Spacing to VSS, six of them on the `clk_core` tree's nets) that the router's rule check does not find; its second
+  round, for the slew pins, was running when this was written; its finish, views, the top's sign-off, flat timing and the four-state simulation on it
   have not run. The top's flow from placement to views takes about 7 h and its whole sign-off run 2 h, so the run
   spans sessions, and `make signoff` from a clean checkout has never run end to end in one invocation
 - the ECO stage's sessions discard the standard output of OpenROAD, where a Tcl error is printed, so a failing
