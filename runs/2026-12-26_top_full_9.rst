@@ -144,6 +144,8 @@ database as round 1's result (``5_2_eco_1.odb``): extracted setup at SS
 +2.0 ps (tile 6's ``rsp_data[800]``), hold at FF +2.8 ps, 8 pins over the
 slew limit, 0 over the capacitance limit, 47,541 cells, SLVT 1.5%.
 
-Round 2 started at 19:57 from that result, for the 8 slew pins. The end
-of the session stops it; it is to be run again with ``ECO_FIRST_ROUND=2``
-from ``5_2_eco_1.odb``.
+Round 2 started at 19:57 from that result, for the 8 slew pins. Its
+first router session alone would have ended after the working session,
+so it was stopped at 20:05, in its repair session, with the make; it is to
+be run again with ``ECO_FIRST_ROUND=2`` from ``5_2_eco_1.odb``, and
+``make signoff`` then goes on from the stage's result.
