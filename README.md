@@ -62,7 +62,8 @@ Open:
   pins over the slew limit, the worst paths from bank 3's responses into tiles 0 and 6). The ECO's first round
   ended at +2.0 ps setup and +2.8 ps hold extracted, with 8 pins over the slew limit and 8 router markers (Metal
   Spacing to VSS, six of them on the `clk_core` tree's nets) that the router's rule check does not find; its second
-  round, for the slew pins, was running when this was written; its finish, views, the top's sign-off, flat timing and the four-state simulation on it
+  round, for the slew pins, has not run to its end (stopped with the working session, to go on from round 1's
+  result); its finish, views, the top's sign-off, flat timing and the four-state simulation on it
   have not run. The top's flow from placement to views takes about 7 h and its whole sign-off run 2 h, so the run
   spans sessions, and `make signoff` from a clean checkout has never run end to end in one invocation
 - the ECO stage's sessions discard the standard output of OpenROAD, where a Tcl error is printed, so a failing
