@@ -43,8 +43,8 @@ Closed:
 - RTL of both levels at full size: twelve tiles of three threads, four banks of two `fakeram7_256x256`, the
   `fakeram7_64x256` query queue, 128-bit ingress and 64-bit egress
 - top and tile testbenches from the specification, with coverage and mutants in CI
-- continuous integration: `.ci/run` in a clean clone of 4ccc79a with an empty HOME passed 19 steps of 19 in 15
-  minutes (beside the top's flow), among them coverage and mutants at both levels
+- continuous integration: `.ci/run` in a clean clone of f182acc with an empty HOME passed 19 steps of 19 in 19
+  minutes, among them coverage and mutants at both levels
 - the tile of the current RTL, tile_full_7 (flow of 1cd8150, `runs/2026-12-26_tile_full_7.rst`): SIGNOFF PASS with
   27 checks (setup +16.6 ps at SS, hold +9.3 ps at FF, clock slew 56.6 ps against 60, power 7.12 mW, IR drop
   0.672%), and on its final database the project's floorplan and scan targets (utilization 58.34% placed) and the
