@@ -149,3 +149,12 @@ first router session alone would have ended after the working session,
 so it was stopped at 20:05, in its repair session, with the make; it is to
 be run again with ``ECO_FIRST_ROUND=2`` from ``5_2_eco_1.odb``, and
 ``make signoff`` then goes on from the stage's result.
+
+7. End of the Run
+=================
+
+The machine was replaced before round 2 ran again, and the build folder
+with ``5_2_eco_1.odb`` was lost with it. The top of 468d12e is laid out
+again from an empty build folder as ``top_full_10``
+(runs/2026-12-27_clean_build.rst). This run's finish, views, sign-off and
+project checks did not run.

@@ -118,3 +118,8 @@ top_full_9_repair,1cd8150,top,global_route,-27.4,-50.2,8.1,0,n/a,7074.0,46925
 top_full_9,1cd8150,top,detailed_route,-27.4,-50.2,8.1,0,0,7074.0,46925
 top_full_9_eco_start,97f6f94,top,eco,-49.9,-281.0,-39.0,0,0,n/a,46925
 top_full_9_eco_1,97f6f94,top,eco,2.0,0.0,2.8,0,8,n/a,47541
+tile_full_8,c0c4f35,tile,cts,0.5,0.0,9.9,n/a,n/a,n/a,36451
+tile_full_8_repair,c0c4f35,tile,global_route,-0.5,-0.9,-8.4,0,n/a,n/a,36821
+tile_full_8,c0c4f35,tile,detailed_route,-8.5,-20.6,-11.0,0,0,n/a,36821
+tile_full_8_eco,c0c4f35,tile,eco,19.9,0.0,9.3,0,0,n/a,36923
+tile_full_8_signoff,c0c4f35,tile,signoff,16.6,0.0,9.3,n/a,0,5099.3,36923
