@@ -89,3 +89,36 @@ placed database, 62.65% of the final one printed as information; SLVT
 1,548 of 36,923 logic cells, 4.2%; 8 chains of 501 to 502 flops), and
 ``make tile-scan-shift CHECK_TILE_STAGE=6_final`` shifted through all 8
 chains (5 inverted).
+
+4. Top, Placement to Global Route
+=================================
+
+The top's synthesis started at about 09:30 on the tile's final views;
+floorplan, placement, tree and global route with its repair ran to
+11:31 (8 threads, beside the tile's sign-off and checks until 09:55).
+Every stage figure equals ``top_full_9``'s
+(runs/2026-12-26_top_full_9.rst, section 2):
+
+.. table::
+
+   ========================  =======  =========  =======  ======  =====
+   Stage                     WNS      TNS        Hold     Cells   SLVT
+   ========================  =======  =========  =======  ======  =====
+   place                     62.9     0.0        9.8      42,687  0.3%
+   cts                       4.5      0.0        4.0      44,409  0.5%
+   global_route              -161.4   -3,127.1   -38.4    44,409  0.5%
+   after its repair          -27.4    -50.2      8.1      46,925  0.5%
+   ========================  =======  =========  =======  ======  =====
+
+Global route ended without overflow. Detailed route started at 11:31, alone on the machine (``top_full_9``'s
+took 1 h 42 min and peaked at 34 GB).
+
+5. Not Run
+==========
+
+When this record was written, the top was in detailed route. Its ECO,
+finish and views, the sign-off of both levels by the make, flat timing,
+the top's scan shift and floorplan targets, and the four-state simulation
+had not run. By ``top_full_9``'s times the ECO takes about 2 h 35 min a
+round, and its first round there ended with 8 pins over the slew limit,
+so a second round is to be expected.

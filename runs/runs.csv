@@ -123,3 +123,6 @@ tile_full_8_repair,c0c4f35,tile,global_route,-0.5,-0.9,-8.4,0,n/a,n/a,36821
 tile_full_8,c0c4f35,tile,detailed_route,-8.5,-20.6,-11.0,0,0,n/a,36821
 tile_full_8_eco,c0c4f35,tile,eco,19.9,0.0,9.3,0,0,n/a,36923
 tile_full_8_signoff,c0c4f35,tile,signoff,16.6,0.0,9.3,n/a,0,5099.3,36923
+top_full_10,c0c4f35,top,place,62.9,0.0,9.8,n/a,n/a,n/a,42687
+top_full_10,c0c4f35,top,cts,4.5,0.0,4.0,n/a,n/a,n/a,44409
+top_full_10_repair,c0c4f35,top,global_route,-27.4,-50.2,8.1,0,n/a,7074.0,46925
