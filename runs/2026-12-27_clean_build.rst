@@ -110,14 +110,19 @@ Every stage figure equals ``top_full_9``'s
    after its repair          -27.4    -50.2      8.1      46,925  0.5%
    ========================  =======  =========  =======  ======  =====
 
-Global route ended without overflow. Detailed route started at 11:31, alone on the machine (``top_full_9``'s
-took 1 h 42 min and peaked at 34 GB).
+Global route ended without overflow. Detailed route ran alone on the
+machine from 11:31 to 13:17 and ended with 0 violations (30 after its
+fourth iteration, as in ``top_full_9``); resident memory stood near 34 GB
+at its end. Extracted at the start of the ECO (``eco_start``): setup at
+SS -49.9 ps (TNS -281.0 ps), hold at FF -39.0 ps, 193 pins over the slew
+limit, 46,925 cells, the figures of ``top_full_9``. The ECO stage started
+at 13:17 and runs into the end of the working session.
 
 5. Not Run
 ==========
 
-When this record was written, the top was in detailed route. Its ECO,
-finish and views, the sign-off of both levels by the make, flat timing,
+When this record was written, the top was in its ECO's first round. The
+ECO's result, finish and views, the sign-off of both levels by the make, flat timing,
 the top's scan shift and floorplan targets, and the four-state simulation
 had not run. By ``top_full_9``'s times the ECO takes about 2 h 35 min a
 round, and its first round there ended with 8 pins over the slew limit,

@@ -126,3 +126,5 @@ tile_full_8_signoff,c0c4f35,tile,signoff,16.6,0.0,9.3,n/a,0,5099.3,36923
 top_full_10,c0c4f35,top,place,62.9,0.0,9.8,n/a,n/a,n/a,42687
 top_full_10,c0c4f35,top,cts,4.5,0.0,4.0,n/a,n/a,n/a,44409
 top_full_10_repair,c0c4f35,top,global_route,-27.4,-50.2,8.1,0,n/a,7074.0,46925
+top_full_10,c0c4f35,top,detailed_route,-27.4,-50.2,8.1,0,0,7074.0,46925
+top_full_10_eco_start,c0c4f35,top,eco,-49.9,-281.0,-39.0,0,0,n/a,46925

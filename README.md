@@ -33,8 +33,8 @@ Layouts of that RTL:
   and the scan shift through all 8 chains pass on its final database. Every stage figure, the recorded sign-off
   figures and the layout picture equal those of tile_full_7 (flow of 1cd8150), the tile built stage by stage before.
 - top: no layout of this RTL has been finished. top_full_10, on tile_full_8's views, was started by the same
-  `make signoff` at 09:30 and had reached detailed route (started at 11:31, every earlier stage figure equal to
-  top_full_9's) when this README was written; its ECO, finish and views, the top's sign-off, flat timing, the scan
+  `make signoff` at 09:30 and had routed to 0 violations (11:31 to 13:17, every stage figure equal to top_full_9's)
+  and was in its ECO's first round when this README was written; the ECO's result, finish and views, the top's sign-off, flat timing, the scan
   shift at the top and the four-state simulation on it have not run. The run before it, top_full_9
   (`runs/2026-12-26_top_full_9.rst`), had reached the ECO's first round (+2.0 ps setup at SS, +2.8 ps hold at FF,
   8 pins over the slew limit) when the machine was replaced and its build folder lost.
